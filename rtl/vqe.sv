@@ -90,7 +90,7 @@ module vqe #(
   logic        core_busy;
   logic [2:0]  load_open;
 
-  vqe_csr u_csr (
+  vqe_csr #(.LANES(LANES)) u_csr (
     .clk_cfg      (clk_cfg),
     .cfg_reset    (cfg_reset),
     .clk_core     (clk_core),
@@ -158,6 +158,7 @@ module vqe #(
   vqe_index #(.LANES(LANES)) u_index (
     .clk              (clk_core),
     .reset            (core_reset),
+    .test_mode        (test_mode),
     .idx_tvalid       (idx_tvalid),
     .idx_tready       (idx_tready),
     .idx_tdata        (idx_tdata),
@@ -204,6 +205,7 @@ module vqe #(
   vqe_load u_load (
     .clk             (clk_core),
     .reset           (core_reset),
+    .test_mode       (test_mode),
     .ld_tvalid       (ld_tvalid),
     .ld_tready       (ld_tready),
     .ld_tdata        (ld_tdata),
@@ -374,7 +376,7 @@ module vqe #(
 
   logic result_busy;
 
-  vqe_result u_result (
+  vqe_result #(.LANES(LANES)) u_result (
     .clk         (clk_core),
     .reset       (core_reset),
     .test_mode   (test_mode),

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Behavioural model of the 128 x 64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output reg  [63:0] rd_out,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // A write also drives rd_out with the word it replaces (read during write
+  // returns the old data). rd_out holds while ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

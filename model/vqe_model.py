@@ -434,7 +434,10 @@ class CaseFileError(Exception):
 
 
 def read_hex(path, digits, count=None):
-    """Values of a $readmemh file with exactly one value of digits a line."""
+    """Values of a $readmemh file with exactly one value of digits a line.
+
+    Whole-line // comments are skipped, as $readmemh skips them.
+    """
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -446,6 +449,8 @@ def read_hex(path, digits, count=None):
     values = []
     for number, line in enumerate(lines, 1):
         text = line.strip()
+        if text.startswith("//"):
+            continue
         if len(text) != digits:
             raise CaseFileError(f"{path}:{number}: expected {digits} hex digits, got {text!r}")
         try:

@@ -331,6 +331,8 @@ def gen_workload(memories):
     case.stream("", rows)
     case.note("stream.hex holds 8 rows of 512 beats with uniform random indices on every lane.")
     case.note("The scale of lane L for group g is in beat 4g+L, and act_sel alternates by row.")
+    case.note("The ring carries random data during the stream. A walking one and then a walking zero")
+    case.note("follow it, each bit changing alone in both directions.")
     case.write_meta("Sustained throughput and results at full rate")
 
 
@@ -737,11 +739,70 @@ def gen_malformed(memories):
     # Rows with LANE_ENABLE zero, well-formed and short
     case.stream("7", [Row(rng, 16, 0x0, 0), scaled(5, 0x0, 1, [(0, 0, 0)]), good()], expect_errors=0)
 
-    case.note("Seven streams, each of malformed rows followed by a well-formed row, checked for")
-    case.note("ERROR_COUNT, ROW_COUNT and BEAT_COUNT after each: stream.hex short last groups,")
-    case.note("stream_2.hex a row of 520 beats, stream_3.hex scales more than four groups early,")
-    case.note("stream_4.hex scales for lanes outside the mask, stream_5.hex late and missing scales,")
-    case.note("stream_6.hex surplus scales, stream_7.hex rows with LANE_ENABLE zero.")
+    suffixes = iter(range(8, 100))
+
+    # One lane alone: short row, a group without its scale, a scale outside the mask
+    for lane in range(4):
+        mask = 1 << lane
+        short_one = scaled(6, mask, 0, [(0, lane, 0), (4, lane, 1)])
+        gap = scaled(16, mask, 1, [(0, lane, 0), (4, lane, 1), (12, lane, 3)])
+        stray = Row(rng, 16, mask, 0)
+        stray.extra = {6: ((lane + 1) % 4, 124)}
+        for bad in (short_one, gap, stray):
+            case.stream(str(next(suffixes)), [bad, Row(rng, 16, mask, rng.randrange(2))], expect_errors=1)
+
+    # Short rows back to back, each with scales, then good rows
+    lengths = [1, 2, 3, 3, 1, 2, 1, 1, 3, 2, 2, 3]
+    burst = [scaled(length, 0xF, r % 2, [(j, (r + j) % 4, 0) for j in range(length)])
+             for r, length in enumerate(lengths)]
+    settle = [Row(rng, 4, 0xF, 0), Row(rng, 8, 0xF, 1), Row(rng, 4, 0xF, 1), Row(rng, 16, 0xF, 0)]
+    settle[3].placement = early(16, 0xF)
+    mixed = []
+    for r, length in enumerate((1, 2, 3)):
+        mixed.append(scaled(length, 0xF, r % 2, [(j, 3 - j, 0) for j in range(length)]))
+        mixed.append(Row(rng, 4, 0xF, r % 2))
+    burst_suffix = str(next(suffixes))
+    case.stream(burst_suffix, burst + settle + mixed, expect_errors=len(lengths) + 3)
+
+    # Scales that never arrive, each row followed at once by a good row
+    missing_suffixes = []
+    for group in (0, 3, 7):
+        for lane in range(4):
+            bad = Row(rng, 32, 0xF, rng.randrange(2))
+            bad.placement = {beat: (owner, number) for beat, (owner, number) in bad.placement.items()
+                             if (owner, number) != (lane, group)}
+            follow = Row(rng, 32, 0xF, rng.randrange(2))
+            if lane % 2:
+                follow.placement = early(32, 0xF)
+            missing_suffixes.append(str(next(suffixes)))
+            case.stream(missing_suffixes[-1], [bad, follow], expect_errors=1)
+    for lane in range(4):
+        bad = Row(rng, 16, 0xF, lane % 2)
+        bad.placement = {beat: (owner, number) for beat, (owner, number) in bad.placement.items()
+                         if owner != lane}
+        follow = Row(rng, 16, 0xF, rng.randrange(2))
+        follow.placement = early(16, 0xF)
+        missing_suffixes.append(str(next(suffixes)))
+        case.stream(missing_suffixes[-1], [bad, follow], expect_errors=1)
+    streams = next(suffixes) - 1
+    write_hex(case.file("streams", ""), [streams], 8)
+
+    case.note(f"{streams} streams of malformed rows, each followed by well-formed rows, checked for")
+    case.note("ERROR_COUNT, ROW_COUNT and BEAT_COUNT after each. streams.hex holds their number.")
+    case.note("stream.hex short last groups, stream_2.hex a row of 520 beats, stream_3.hex scales")
+    case.note("more than four groups early, stream_4.hex scales for lanes outside the mask,")
+    case.note("stream_5.hex late and missing scales, stream_6.hex surplus scales, stream_7.hex rows")
+    case.note("with LANE_ENABLE zero.")
+    case.note("stream_8.hex to stream_19.hex run lanes 0 to 3 alone, three streams a lane: a row of six")
+    case.note("beats, a row of 16 beats whose group 2 has no scale, and a row with a scale for the next")
+    case.note("lane. A good row on the same lane follows each.")
+    case.note(f"stream_{burst_suffix}.hex holds twelve rows of one to three beats back to back on every")
+    case.note("lane, each beat with a scale, then good rows of 4 to 16 beats, then short and good rows")
+    case.note("in turn.")
+    case.note(f"stream_{missing_suffixes[0]}.hex to stream_{missing_suffixes[-1]}.hex each hold a row on "
+              "every lane in which")
+    case.note("one lane never gets the scale of group 0, 3 or 7 (rows of 32 beats, lanes 0 to 3 in turn)")
+    case.note("or of any group (rows of 16 beats), and a good row that follows at once.")
     case.write_meta("Malformed rows")
 
 

@@ -393,6 +393,31 @@ module vqe_tb;
   end
 
   // ==========================================================================
+  // Ring walking patterns
+  // ==========================================================================
+  // Each bit is flipped against a constant background for one cycle, which
+  // changes it alone in both directions. Level 0 walks a one and level 1 a zero.
+  task automatic ring_walk(input bit level);
+    logic [271:0] background;
+    logic [271:0] pattern;
+
+    ring_busy  = 1'b0;
+    background = {272{level}};
+    @(negedge clk_core);
+    {ring_in_side, ring_in_data} = background;
+    repeat (3) @(negedge clk_core);
+    for (int p = 0; p < 272; p++) begin
+      pattern    = background;
+      pattern[p] = ~level;
+      {ring_in_side, ring_in_data} = pattern;
+      @(negedge clk_core);
+      {ring_in_side, ring_in_data} = background;
+      @(negedge clk_core);
+    end
+    repeat (3) @(negedge clk_core);
+  endtask
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
   bit         cfg_lock       = 1'b0;
@@ -836,6 +861,9 @@ module vqe_tb;
 
     wait_status_idle();
     check_counters(stream_beats, stream_issues, stream_rows, 0, 3);
+
+    ring_walk(1'b0);
+    ring_walk(1'b1);
     finish_run();
   endtask
 
@@ -1448,14 +1476,19 @@ module vqe_tb;
   // Run: malformed
   // ==========================================================================
   task automatic test_malformed();
-    string suffix;
-    int    errs  = 0;
-    int    rows  = 0;
-    int    beats = 0;
+    logic [31:0] streams [0:0];
+    string       suffix;
+    int          errs  = 0;
+    int          rows  = 0;
+    int          beats = 0;
+
+    if (!file_exists({case_dir, "streams.hex"}))
+      $fatal(1, "missing case file %sstreams.hex", case_dir);
+    $readmemh({case_dir, "streams.hex"}, streams);
 
     start_up();
     initial_loads();
-    for (int phase = 1; phase <= 7; phase++) begin
+    for (int phase = 1; phase <= int'(streams[0]); phase++) begin
       suffix = phase == 1 ? "" : $sformatf("%0d", phase);
       read_stream(suffix);
       send_stream();

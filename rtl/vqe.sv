@@ -330,13 +330,15 @@ module vqe #(
   logic [LANES-1:0]       group_error;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam bit WEST = lane < 2;
+
     vqe_lane u_lane (
       .clk           (clk_core),
       .reset         (core_reset),
       .test_mode     (test_mode),
       .issue         (issue_lane[lane]),
       .weights       (issue_weights[lane]),
-      .activations   ((lane < 2) ? slice_west : slice_east),
+      .activations   (WEST ? slice_west : slice_east),
       .in_group_last (issue_group_last),
       .in_row_last   (issue_row_last),
       .in_error      (issue_error),

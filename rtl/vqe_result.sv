@@ -125,6 +125,7 @@ module vqe_result #(
   // --------------------------------------------------------------------------
   assign res_tvalid = valid_q & ~reset;
   assign res_tdata  = {row_number_q, 14'b0, entry_lane[read_pointer_q], entry_value[read_pointer_q]};
-  assign res_tlast  = entry_last[read_pointer_q];
+  // The entry flag has no reset, so tlast is qualified to be known after reset.
+  assign res_tlast  = entry_last[read_pointer_q] & valid_q;
 
 endmodule

@@ -1,0 +1,142 @@
+# ============================================================================
+# Makefile
+# Armavir-VQE flow stages and checks
+# ============================================================================
+
+SHELL := /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LANES     ?= 4
+VARIANT   ?= base
+RTL_DIR   ?= rtl
+
+BUILD   := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/asap7/vqe/$(VARIANT)
+LOGS    := $(BUILD)/logs/asap7/vqe/$(VARIANT)
+REPORTS := $(BUILD)/reports/asap7/vqe/$(VARIANT)
+STAMPS  := $(BUILD)/stamps/$(VARIANT)
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given
+# here. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+         FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+         'RTL_FILES=$(RTL)' 'DONT_USE_CELLS=$(DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# The RTL list is kept in design.json. RTL_DIR can point a run at a copy of
+# rtl/ (a frozen snapshot) with the same file names.
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/vqe.sdc flow/rc.tcl
+PLACE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/plan.tcl flow/outline.tcl \
+                flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
+CTS_INPUTS   := flow/config.mk flow/vqe.sdc flow/post_cts.tcl
+ROUTE_INPUTS := flow/config.mk flow/vqe.sdc
+FINISH_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl
+
+SETTINGS := LANES=$(LANES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each hash file is rewritten only when the hash differs.
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.hash: FORCE
+	$(call content_hash,$(SYNTH_INPUTS))
+$(STAMPS)/place.hash: FORCE
+	$(call content_hash,$(PLACE_INPUTS))
+$(STAMPS)/cts.hash: FORCE
+	$(call content_hash,$(CTS_INPUTS))
+$(STAMPS)/route.hash: FORCE
+	$(call content_hash,$(ROUTE_INPUTS))
+$(STAMPS)/finish.hash: FORCE
+	$(call content_hash,$(FINISH_INPUTS))
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+# ORFS's do- targets run a step unconditionally, so that its own date checks
+# never start synthesis again behind a later stage.
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan clean_place
+	$(ORFS) do-floorplan do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	touch $@
+
+.PHONY: synth place cts route gds
+synth: $(STAMPS)/synth.done
+place: $(STAMPS)/place.done
+cts:   $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+gds:   $(STAMPS)/finish.done
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: early check-floorplan flow-checks signoff test model-test bench-check
+
+include scripts/checks.mk
+
+early: place
+	signoff run signoff/vqe.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py \
+	  --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb \
+	  --config flow/config.mk
+
+flow-checks: place
+	bash scripts/ci_flow.sh --checks-only
+
+signoff: gds
+	signoff run signoff/vqe.toml
+
+model-test:
+	python3 model/test_vqe_model.py
+
+# Function checks of the sign-off tool that need only the sources.
+bench-check:
+	signoff run signoff/vqe.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
+	  --out build/signoff/ci_function
+
+test: model-test bench-check xcheck
+	bash scripts/ci_flow.sh
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/results/asap7/vqe/$(VARIANT) $(BUILD)/logs/asap7/vqe/$(VARIANT) \
+	       $(BUILD)/reports/asap7/vqe/$(VARIANT) $(BUILD)/objects/asap7/vqe/$(VARIANT) $(STAMPS)

@@ -1,0 +1,107 @@
+# ============================================================================
+# config.mk
+# ORFS settings for Armavir-VQE on ASAP7
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = vqe
+export DESIGN_NICKNAME = vqe
+export PLATFORM        = asap7
+
+LANES ?= 4
+
+# The RTL list is kept once, in design.json.
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE           = $(FLOW_DIR)/vqe.sdc
+export VQE_SDC            = $(FLOW_DIR)/vqe.sdc
+export VQE_MODE           = flow
+export VQE_FLOW_DIR       = $(FLOW_DIR)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The first Vt named gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner. Repair sees both corners, and the
+# fakerams have one typical view that serves in both lists.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# DONT_USE_CELLS is given on make's command line (top-level Makefile),
+# because the platform overwrites it here.
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_ARGS            = -noabc
+export ADDER_MAP_FILE        =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline comes from the measured area in the floorplan hook.
+export VQE_UTILIZATION  = 54
+export VQE_ASPECT       = 1.5
+export VQE_CORE_MARGIN  = 1.08
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.58
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so timing repair moves to the hook
+# after the SDC is read again.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export PWR_NETS_VOLTAGES = VDD 0.63
+export GND_NETS_VOLTAGES = VSS 0.0

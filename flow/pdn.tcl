@@ -1,0 +1,48 @@
+# ============================================================================
+# pdn.tcl
+# Power grid from the M1 rails to M9 pins
+# ============================================================================
+
+source $::env(VQE_FLOW_DIR)/plan.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+foreach layer {M5 M6 M7 M8 M9} {
+  lassign [vqe_strap $layer] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# cut spacing of the deck, so both take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The fakeram supply pins are M4 bars across the macro. The core's M5 straps
+# run over the macros and drop onto them.
+define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram_256x128} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,124 @@
+# ============================================================================
+# vqe.sdc
+# Armavir-VQE constraints, functional and scan shift modes
+# ============================================================================
+
+# Times are in ps and loads in fF (ASAP7 Liberty units). VQE_MODE selects the
+# mode: func (default), shift, or flow. The flow mode is func with scan_en
+# left free, so that the flow buffers the scan enable and repairs hold on
+# the shift paths too.
+set mode func
+if {[info exists ::env(VQE_MODE)]} {
+  set mode $::env(VQE_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "vqe.sdc: unknown VQE_MODE $mode"
+}
+
+set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set cfg_period  [expr {2 * $core_period}]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# clk_cfg is clk_core divided by two outside the block, rising edges aligned,
+# so the two clocks are timed together as synchronous.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+  # Functional mode holds every scan mux on its data input.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode leaves the clock gates and the synchronized resets live.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+  # The flow times functional and shift paths together, clock gates live.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Shift mode selects the scan inputs of every scan flop.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode opens every clock gate and holds the synchronized resets off.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The fakeram Liberty has a typical view only, so its delays get twice the
+# cell derate at the slow and fast corners alike.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the clock edge before.
+source /opt/signoff/sdc.tcl
+
+set core [at_mean_arrival clk_core]
+set cfg  [at_mean_arrival clk_cfg]
+
+proc port_budget {clock_words pattern delay} {
+  set inputs  [get_ports -quiet -filter "direction == input"  $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $inputs]} {
+    set_input_delay  {*}$clock_words -max $delay $inputs
+    set_input_delay  {*}$clock_words -min 0      $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$clock_words -max $delay $outputs
+    set_output_delay {*}$clock_words -min 0      $outputs
+  }
+}
+
+# clk_core interfaces
+port_budget $core idx_*  450
+port_budget $core ld_*   400
+port_budget $core res_*  400
+port_budget $core ring_* 550
+
+# clk_cfg register file
+port_budget $cfg cfg_* 800
+
+# Scan ports take half of the clk_core period in either mode. test_mode and
+# scan_en are constant in each mode and carry the same budget.
+set scan_budget [expr {$core_period / 2}]
+port_budget $core scan_*    $scan_budget
+port_budget $core test_mode $scan_budget
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_core_n is asynchronous and only reaches the first stage of its
+# synchronizer, so it gets a wire bound of one functional clk_core period.
+# The input delay of 0 only gives the path a start, so that its endpoint
+# counts as constrained.
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
+# rst_core_n has no hold relation to clk_core, its synchronizer absorbs it.
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_cfg_n is asynchronous and only reaches the first stage of its
+# synchronizer, so it gets a wire bound of one functional clk_cfg period.
+set_input_delay {*}$cfg 0 [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_cfg_n]
+# rst_cfg_n has no hold relation to clk_cfg, its synchronizer absorbs it.
+set_false_path -hold -from [get_ports rst_cfg_n]

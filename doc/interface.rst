@@ -371,8 +371,8 @@ LANE_ENABLE, and a load that starts then uses the reset value of LOAD_SELECT.
 ==========================
 
 Without bank conflicts, an index reaches its lane's multiplier operand
-register four ``clk_core`` cycles after the cycle in which its beat is taken,
-within the limit of five. Peak throughput is one codeword position a cycle,
+register five ``clk_core`` cycles after the cycle in which its beat is taken,
+which is the limit. Peak throughput is one codeword position a cycle,
 that is 8 x ``LANES`` = 32 weights a cycle. Sustained throughput on uniformly
 random indices, with full rows and an idle result port, is at least 75% of
 peak.

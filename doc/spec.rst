@@ -54,10 +54,9 @@ two SRAM macros.
 --------------
 
 Index beats enter a two-entry skid buffer. ``idx_tready`` comes from a
-register, and no acceptance condition lies on the path from ``idx_tdata`` to
-``idx_tready``. A beat passes straight through when the skid buffer is empty
-and adds no latency. Acceptance is decided where the skid output
-writes the FIFOs. A beat is written when every lane of the row's mask has lane
+register, and every beat is registered in the skid buffer, so the port inputs
+reach only flops. Acceptance is decided where the skid output writes the
+FIFOs, one cycle after the handshake, from registers alone. A beat is written when every lane of the row's mask has lane
 FIFO space, the tagged lane has scale FIFO space, fewer than eight rows are
 outstanding, and no load blocks the row (section 2.5).
 
@@ -229,25 +228,25 @@ table. Cycle 0 is the cycle in which the beat is taken at the port.
 =======  =============  ======================================================
 Cycle    Unit           Work
 =======  =============  ======================================================
-0        Index unit     Port handshake, beat through the skid buffer into
-                        every lane FIFO of the mask, scale into the scale FIFO
-                        of its lane
-1        Gather         Head requests its bank, bank grants the oldest
+0        Index unit     Port handshake, beat into the skid buffer
+1        Index unit     Beat from the skid buffer into every lane FIFO of
+                        the mask, scale into the scale FIFO of its lane
+2        Gather         Head requests its bank, bank grants the oldest
                         request, lane FIFO pops, bank address register loads
-2        Codebook       Bank address reaches the SRAM pins, SRAM samples at
+3        Codebook       Bank address reaches the SRAM pins, SRAM samples at
                         the end of the cycle
-3        Gather         SRAM read data through the crossbar into the
+4        Gather         SRAM read data through the crossbar into the
                         realignment slot
-4        Gather         Issue, operand registers of every lane of the mask
+5        Gather         Issue, operand registers of every lane of the mask
                         load with the activation slice
-5 to 7   Product lane   Products and alignment, carry-save tree, group
+6 to 9   Product lane   Products, alignment and carry-save tree, group
                         accumulate
-8 on     Scale and      Holding registers, conversion with scale, FP32
+10 on    Scale and      Holding registers, conversion with scale, FP32
          accumulate     addition, result write
 =======  =============  ======================================================
 
-An index reaches its lane's operand register four cycles after its beat is
-taken, within the limit of five cycles set by the Armavir-VQE requirements,
+An index reaches its lane's operand register five cycles after its beat is
+taken, exactly the limit of five cycles set by the Armavir-VQE requirements,
 Known risks. Pipelining cannot absorb the crossbar wire, and cycle 3 carries
 the tightest budget of the core (section 10).
 

@@ -62,7 +62,6 @@ module vqe_index #(
   logic                      skid_head;
   logic                      skid_tail;
   logic [1:0][BEAT_BITS-1:0] skid_entry;
-  logic                      skid_empty;
   logic                      skid_push;
   logic                      skid_pop;
   logic [1:0]                skid_count_next;
@@ -76,11 +75,12 @@ module vqe_index #(
   assign port_handshake = idx_tvalid & idx_tready;
   assign port_beat      = {idx_tlast, idx_tdata[51:40], idx_tdata[10*LANES-1:0]};
 
-  assign skid_empty      = (skid_count == 2'd0);
-  assign beat_valid      = ~skid_empty | port_handshake;
-  assign beat            = skid_empty ? port_beat : skid_entry[skid_head];
-  assign skid_push       = port_handshake & (~skid_empty | ~take);
-  assign skid_pop        = take & ~skid_empty;
+  // Every beat is registered before acceptance, because the port arrives
+  // late and the acceptance logic is deep. This costs one cycle of latency.
+  assign beat_valid      = (skid_count != 2'd0);
+  assign beat            = skid_entry[skid_head];
+  assign skid_push       = port_handshake;
+  assign skid_pop        = take;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
@@ -162,8 +162,8 @@ module vqe_index #(
   // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
-  // Acceptance is settled from flops for both act_sel values before the
-  // beat arrives, so the port only drives the final select.
+  // Acceptance is settled for both act_sel values in parallel, so the skid
+  // output only drives the final select.
   logic [LANES-1:0] lane_full;
   logic [LANES-1:0] scale_full;
   logic             space_ok;

@@ -85,15 +85,17 @@ module vqe_load (
   logic         head_valid_next;
   logic         spare_valid_next;
 
-  // An empty skid passes the port beat straight to the write registers.
-  assign out_valid  = head_valid_q | take;
-  assign out_data   = head_valid_q ? head_data : ld_tdata;
-  assign out_last   = head_valid_q ? head_last_q : ld_tlast;
-  assign out_target = head_valid_q ? head_target_q : port_target;
+  // Every beat is registered in the head entry before it can start or
+  // continue a transfer. The index port has the same delay, which keeps the
+  // order of a row and a load offered in the same cycle.
+  assign out_valid  = head_valid_q;
+  assign out_data   = head_data;
+  assign out_last   = head_last_q;
+  assign out_target = head_target_q;
 
-  assign head_load        = head_valid_q ? (written & (spare_valid_q | take)) : (take & ~written);
+  assign head_load        = head_valid_q ? (written & (spare_valid_q | take)) : take;
   assign spare_load       = take & head_valid_q & ~written;
-  assign head_valid_next  = head_valid_q ? (~written | spare_valid_q | take) : (take & ~written);
+  assign head_valid_next  = head_valid_q ? (~written | spare_valid_q | take) : take;
   assign spare_valid_next = spare_valid_q ? ~written : spare_load;
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,31 @@
+=================
+Armavir-VQE runs
+=================
+
+1. Run table
+============
+
+Each flow run that decided something is listed below. Timing is at the SS
+corner in func mode, with 30 ps setup and 10 ps hold uncertainty and 5%
+derates. Before the clock tree the clocks are ideal and parasitics are
+estimated from placement. Area is the placed standard-cell and macro area
+over the core.
+
+=====  ========  =================  ========  =========  ========  ===========  =====  ==========================
+Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold      Overflow     DRC    Area
+=====  ========  =================  ========  =========  ========  ===========  =====  ==========================
+r01    ff9bff7   detailed place     -84.4     -7,899     -11.6     not routed   n/a    11,779 um2, 54%
+r02    b059181   detailed place     +18.6     0          -11.2     not routed   n/a    11,939 um2, 54%
+=====  ========  =================  ========  =========  ========  ===========  =====  ==========================
+
+Hold before the clock tree is reported for information only, since hold is
+repaired after the tree is built.
+
+2. Records
+==========
+
+The record of each run gives the tool's lines, the diagnosis and the fix.
+
+- ``r01_first_placement.rst``: first synthesis and placement, cell counts for
+  both lane counts, and the index port paths.
+- ``r02_index_port.rst``: registered index and load ports.

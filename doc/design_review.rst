@@ -216,3 +216,33 @@ The cases of the second review are given in the following table.
        beat.
      - reset_core
      - Fixed in the plan and the specification; test written
+
+3. Changes after placement
+==========================
+
+The first placement changed the index port. Its review row is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 26 12 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Index port input runs into the acceptance logic
+     - With the skid buffer passing a beat straight through when empty,
+       ``idx_tdata[51]`` (``act_sel``) arrives 450 ps into the cycle and runs
+       13 levels through first-beat acceptance, the load interlock and the
+       row counters into the gather's mask queue. Placed at SS the path
+       misses by 84 ps.
+     - High
+     - Both stream slaves register every beat in the skid buffer, so
+       acceptance starts from registers. The index latency rises from four
+       to five cycles, which is the limit. The load port changes as well, so
+       that same-cycle first beats still resolve with the row first.
+     - Run r02, loads, the index latency check
+     - Fixed in the RTL and the specification; placed WNS +18.6 ps

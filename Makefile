@@ -36,9 +36,11 @@ RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/vqe.sdc flow/rc.tcl
 PLACE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/plan.tcl flow/outline.tcl \
                 flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
-CTS_INPUTS   := flow/config.mk flow/vqe.sdc flow/post_cts.tcl
-ROUTE_INPUTS := flow/config.mk flow/vqe.sdc
-FINISH_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl
+CTS_INPUTS   := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/cts.tcl flow/post_cts.tcl \
+                flow/clock_balance.tcl
+ROUTE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/route.tcl
+FINISH_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/finish.tcl
+VIEWS_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/views.tcl
 
 SETTINGS := LANES=$(LANES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 
@@ -63,6 +65,8 @@ $(STAMPS)/route.hash: FORCE
 	$(call content_hash,$(ROUTE_INPUTS))
 $(STAMPS)/finish.hash: FORCE
 	$(call content_hash,$(FINISH_INPUTS))
+$(STAMPS)/views.hash: FORCE
+	$(call content_hash,$(VIEWS_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -79,27 +83,53 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/synth.done
 	$(ORFS) do-floorplan do-place
 	touch $@
 
+# The tree must hold clk_cfg to clk_core at the register file.
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_cts \
+	  CLOCK_REPORT_ODB=$(RESULTS)/4_cts.odb
 	touch $@
 
+# Detailed routing starts only when global routing left no overflow.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	@overflow=$$(awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ { value = $$NF } END { print value }' $(LOGS)/5_1_grt.log); \
+	  echo "global route overflow: $${overflow:-unknown}"; \
+	  [ "$$overflow" = 0 ]
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
-.PHONY: synth place cts route gds
+# Hand-off views, each timing model in a session with only its corner loaded
+VIEWS := $(CURDIR)/build/views
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/vqe.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/vqe.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_common \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=common CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=fast
+	touch $@
+
+.PHONY: synth place cts route gds views
 synth: $(STAMPS)/synth.done
 place: $(STAMPS)/place.done
 cts:   $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 gds:   $(STAMPS)/finish.done
+views: $(STAMPS)/views.done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -120,7 +150,7 @@ flow-checks: place
 	bash scripts/ci_flow.sh --checks-only
 
 signoff: gds
-	signoff run signoff/vqe.toml
+	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT)
 
 model-test:
 	python3 model/test_vqe_model.py
@@ -130,7 +160,7 @@ bench-check:
 	signoff run signoff/vqe.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
 	  --out build/signoff/ci_function
 
-test: model-test bench-check xcheck
+test: model-test bench-check xcheck latency-check
 	bash scripts/ci_flow.sh
 
 # ----------------------------------------------------------------------------

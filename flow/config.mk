@@ -85,23 +85,34 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Port budgets follow the built tree, so timing repair moves to the hook
-# after the SDC is read again.
+# Port budgets follow the tree, so timing repair moves to the hook after the
+# SDC is read again. The SRAM clock pins leave the tree builder in the pre-tree
+# hook and join the register tree afterwards.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+export VQE_CLOCK_MATCH_PS     = 30
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# M8 and M9 belong to the power grid.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
+# The fakerams have no layout in the kit, and the decks take them as black
+# boxes.
+export GDS_ALLOW_EMPTY       = fakeram.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl
+
 export PWR_NETS_VOLTAGES = VDD 0.63
 export GND_NETS_VOLTAGES = VSS 0.0

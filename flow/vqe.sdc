@@ -40,6 +40,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "flow"} {
   # The flow times functional and shift paths together, clock gates live.
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en is constant in both signed-off modes and changes only between
+  # shift and capture, so its paths are left untimed here. The net stays
+  # live, which lets repair buffer its 7,500 loads for slew and capacitance,
+  # without a hold buffer on every scan enable pin.
+  set_false_path -from [get_ports scan_en]
 } else {
   # Shift mode selects the scan inputs of every scan flop.
   set_case_analysis 1 [get_ports scan_en]

@@ -3,13 +3,23 @@
 # Armavir-VQE sign-off configuration for the ORFS flow
 # ------------------------------------------------------------------
 
-include = "signoff/vqe.limits.toml"
-design  = "design.json"
+include  = "signoff/vqe.limits.toml"
+design   = "design.json"
+patience = 2
+
+# The flow variant is chosen with -D variant=NAME, and the bench run that
+# gives the activity for power with -D power_run=test=NAME.
+[vars]
+variant   = "base"
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
 
 [files]
-synth = "build/flow/results/asap7/vqe/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vqe/base/6_final.odb"
-gds   = "build/flow/results/asap7/vqe/base/6_final.gds"
+synth = "build/flow/results/asap7/vqe/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/vqe/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/vqe/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

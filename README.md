@@ -21,8 +21,8 @@ below. Each figure names the run and commit that produced it.
 | Clock, SS, func mode | 1.0 GHz, WNS >= 0 | +18.6 ps after placement, ideal clocks | r02, b059181 |
 | Hold at FF | >= 0 | not routed yet | |
 | Sustained throughput, random indices | >= 75% of peak | 81.5% (model: 81.4%) | bench workload run, b059181 |
-| Index latency, accept to operand register | <= 5 cycles | 5 cycles by design | |
-| Ring latency | exactly 2 cycles | 2 cycles, every bit | bench workload run |
+| Index latency, accept to operand register | <= 5 cycles | 5 cycles | latency check, af44d44 |
+| Ring latency | exactly 2 cycles | 2 cycles, every bit | bench workload run and latency check |
 | Utilization at floorplan | 54% | 54% (die 183.4 by 123.1 um) | r02, b059181 |
 | Aspect ratio | 1.5:1 | 1.5 | r02, b059181 |
 | Instances | about 50,000 plus 10 macros | 42,799 placed (39,264 synthesized) | r02, b059181 |

@@ -57,8 +57,10 @@ while {$added < 40} {
   if {$added == 0 && max($slow, $fast) <= $match / 2.0} {
     break
   }
+  # Buffer and net take different stems, since both get the same number and
+  # Verilog allows no net and instance of one name.
   insert_buffer -net [[$root_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -location $location -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+    -location $location -buffer_name clk_cfg_delay -net_name clk_cfg_delayed
   incr added
   estimate_parasitics -placement
   lassign [vqe_clock_gap] new_slow new_fast

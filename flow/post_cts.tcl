@@ -96,7 +96,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
   }
   set buffer_y [expr {$pin_y / $dbu}]
   set sram_clock [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-  insert_buffer -net $chosen -load_pins $sram_clock -buffer_cell BUFx8_ASAP7_75t_L \
+  insert_buffer -load_pins $sram_clock -buffer_cell BUFx8_ASAP7_75t_L \
     -location [list $buffer_x $buffer_y] -buffer_name sram_clock_buffer -net_name sram_clock
   puts [format "post_cts.tcl: %s clock from %s, leaf %.1f um away" $name $chosen [expr {$best / $dbu}]]
 }

@@ -7,6 +7,10 @@ include  = "signoff/vqe.limits.toml"
 design   = "design.json"
 patience = 2
 
+# clk_cfg is clk_core divided by two outside the block, with rising edges
+# aligned, so the register file and the core are one synchronous system.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 # The flow variant is chosen with -D variant=NAME, and the bench run that
 # gives the activity for power with -D power_run=test=NAME.
 [vars]
@@ -85,6 +89,17 @@ names  = ["idx_tdata[52]", "idx_tdata[53]", "idx_tdata[54]", "idx_tdata[55]",
           "idx_tdata[56]", "idx_tdata[57]", "idx_tdata[58]", "idx_tdata[59]",
           "idx_tdata[60]", "idx_tdata[61]", "idx_tdata[62]", "idx_tdata[63]"]
 reason = "index beat bits 63 to 52 are reserved and ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_tdata[34]", "res_tdata[35]", "res_tdata[36]", "res_tdata[37]", "res_tdata[38]", "res_tdata[39]", "res_tdata[40]", "res_tdata[41]", "res_tdata[42]", "res_tdata[43]", "res_tdata[44]", "res_tdata[45]", "res_tdata[46]", "res_tdata[47]"]
+reason = "result beat bits 47 to 34 are reserved and always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "CTRL is the only writable register and holds bits 5 to 0, so the upper write data bytes and their strobes are not read"
 
 # ------------------------------------------------------------------
 # Port budgets of the test and clock ports

@@ -149,8 +149,23 @@ check-floorplan: place
 flow-checks: place
 	bash scripts/ci_flow.sh --checks-only
 
+# The whole sign-off: the command itself, then the project's own checks on
+# the same layout. Every part runs, and any failure fails the target.
 signoff: gds
-	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT)
+	status=0; \
+	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks VARIANT=$(VARIANT) || status=1; \
+	exit $$status
+
+.PHONY: own-checks clock-report scan-check-final
+own-checks: xcheck latency-check scan-check-final clock-report power-ratio slvt-share
+
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final \
+	  CLOCK_REPORT_ODB=$(RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef
+
+scan-check-final:
+	FLOW_HOME=$(FLOW_HOME) VARIANT=$(VARIANT) bash scripts/scan_shift.sh --odb $(RESULTS)/6_final.odb
 
 model-test:
 	python3 model/test_vqe_model.py

@@ -399,9 +399,13 @@ taps and macros over the core area, as sign-off does. About 6,500 um2 of
 cells (estimate) and 5,698 um2 of macros need 22,589 um2 at 54%, which at 1.5
 to 1 is 184 by 123 um. The first cut is 185 by 123 um, at 53.6%.
 
-This outline is the first cut. It is fixed from the measured area at the first
-synthesis and joins the specification's limits at RTL freeze, since the row
-pitch of the die depends on it.
+This outline was the first cut. ``flow/outline.tcl`` computes the outline
+from the measured area after the scan flop swap. At RTL freeze (commit
+b059181) it gives a die of 183.4 by 123.1 um with a 1.08 um margin around the
+core, at 54% utilization and 1.5 to 1. That outline joins the specification's
+limits at RTL freeze, since the row pitch of the die depends on it. The lanes
+are placed by connectivity rather than held in the columns below, because a
+fence around them stopped global placement (run r01).
 
 8.2 Regions
 -----------

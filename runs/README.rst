@@ -16,10 +16,14 @@ Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold      Overflow     
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 r01    ff9bff7   detailed place     -84.4     -7,899     -11.6     not routed   n/a    11,779 um2, 54%
 r02    b059181   detailed place     +18.6     0          -11.2     not routed   n/a    11,939 um2, 54%
+r03    ff9bff7   sign-off           -12.0     -60        +12.2     0            0      13,302 um2, 61%
+r04    b059181   sign-off           +0.3      0          +10.5     0            0      13,262 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
-repaired after the tree is built.
+repaired after the tree is built. Runs r03 and r04 give the sign-off figures
+with extracted parasitics, hold at the FF corner. r03 used the RTL of ff9bff7
+with the flow being written, r04 the RTL of b059181 with the flow of 2fce3ab.
 
 2. Records
 ==========
@@ -29,3 +33,7 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
 - ``r01_first_placement.rst``: first synthesis and placement, cell counts for
   both lane counts, and the index port paths.
 - ``r02_index_port.rst``: registered index and load ports.
+- ``r03_trial_full_pass.rst``: the first pass to GDS and sign-off, on the
+  older RTL.
+- ``r04_base_full_pass.rst``: the full pass of the current design, with the
+  sign-off verdict and the project's own checks.

@@ -93,8 +93,10 @@ for run in RUNS:
                   if item.get("status") != "pass"]
         problems.append(f"{run}: power check {power.get('status')}: {'; '.join(failed)}")
 
+    # The check's own figures are objects that hold their value.
     figures = dict(report.get("figures", {}))
-    figures.update(power.get("figures", {}))
+    for name, figure in power.get("figures", {}).items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
     missing = [name for name in ("power_mw", "macro_power_mw")
                if not isinstance(figures.get(name), (int, float))]
     if missing:

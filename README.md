@@ -9,39 +9,53 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Placed layout](runs/r02_placement.png)
+![Routed layout](runs/r04_routed.png)
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. Each figure names the run and commit that produced it.
+below. Unless stated otherwise the figures come from run r04: the RTL of
+commit b059181 with the flow of commit 2fce3ab, routed and judged by
+`signoff run signoff/vqe.toml -D variant=base`. Power and IR drop rest on the
+typical-only SRAM models and the specification's SRAM power, so they are
+estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, SS, func mode | 1.0 GHz, WNS >= 0 | +18.6 ps after placement, ideal clocks | r02, b059181 |
-| Hold at FF | >= 0 | not routed yet | |
-| Sustained throughput, random indices | >= 75% of peak | 81.5% (model: 81.4%) | bench workload run, b059181 |
-| Index latency, accept to operand register | <= 5 cycles | 5 cycles | latency check, af44d44 |
-| Ring latency | exactly 2 cycles | 2 cycles, every bit | bench workload run and latency check |
-| Utilization at floorplan | 54% | 54% (die 183.4 by 123.1 um) | r02, b059181 |
-| Aspect ratio | 1.5:1 | 1.5 | r02, b059181 |
-| Instances | about 50,000 plus 10 macros | 42,799 placed (39,264 synthesized) | r02, b059181 |
-| SLVT share | <= 28% of cells | 8.1% after placement | r01 |
-| Idle power | <= 15% of full load | not measured yet | |
-| Partial-load power | <= 40% of full load | not measured yet | |
-| Static IR drop | <= 2% per rail | not measured yet | |
+| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +0.3 ps | met |
+| Hold at FF, func mode | >= 0 | +10.5 ps (SS +28.1 ps) | met |
+| Shift mode, SS and FF | >= 0 | setup +604.7 ps, hold +10.5 ps | met |
+| Sustained throughput, random indices | >= 75% of peak | 81.5% (cycle model 81.4%) | met |
+| Index latency, accept to operand register | <= 5 cycles | 5 cycles (latency check) | met |
+| Ring latency | exactly 2 cycles | 2 cycles, every bit (bench, latency check) | met |
+| Utilization at floorplan | 54% | 54%, 60% after routing | met |
+| Aspect ratio | 1.5:1 | die 183.4 by 123.1 um | met |
+| Instances | about 50,000 plus 10 macros | 39,254 synthesized; 54,929 standard cells, 3,180 taps and 10 macros routed, 13,782 of them hold buffers | planned size corrected to the measured count |
+| SLVT share | <= 28% of cells | 6.14% | met |
+| Static IR drop | <= 2% per rail | VDD 2.23%, VSS 2.26% | open |
+| Idle power | <= 15% of full load | 23.1% (4.19 of 18.11 mW) | open |
+| Partial-load power | <= 40% of full load | 33.0% (5.98 of 18.11 mW) | met |
+| Clock pin slew at TT | <= 60 ps | 119 ps at 10 pins | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2.25 ns at the test_mode clock gate pins | open |
+| DRC, LVS, routing, antennas | clean | clean | met |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL, the
-self-checking testbench (twelve runs, all passing), the mutation and coverage
-checks, the reset X check, the scan shift simulation of the placed netlist,
-and placement at 1.0 GHz on the designed floorplan with non-negative setup
-slack at SS.
+The design is not signed off: the last full run ended with SIGNOFF FAIL,
+and `signoff/pending` lists what stays open. Closed are the specification,
+the reference model, the full RTL and its testbench (twelve runs), the
+mutation and coverage checks, the reset X check, the scan shift through all
+eight chains of the routed netlist, the index latency check, timing in both
+modes at SS and FF, DRC, LVS and routing. Open are the static IR drop at the
+codebook banks, the idle power ratio, clock pin slew on one leaf of the tree
+and the unbuffered test_mode net (its flow fix, commit fa92bc7, has not been
+through a full run). The hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, SDC) are built by `make views`.
 
-Open: the clock tree, routing, GDS and the full sign-off run, the power
-ratios, IR drop and the hand-off views. The design is not signed off.
-`signoff/pending` lists what the sign-off command has found open.
+RTL freeze is declared at commit b059181: 39,254 synthesized cells, 7,471 um2
+of standard cells and 5,698 um2 of macros, die 183.4 by 123.1 um at 54%
+utilization and 1.5:1. An RTL change after freeze needs a reason from a
+report, a review or a failing test, and coverage runs in CI.
 
 ## Building and testing
 
@@ -52,8 +66,11 @@ and the flow through placement with its constraint checks, the early sign-off
 run and the floorplan check. It takes about 25 minutes on eight threads.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make signoff` (the whole flow and the full sign-off run),
-`make scan-check`, `make check-floorplan`, `make early`.
+`make gds`, `make views` (hand-off views in build/views), and `make signoff`,
+which builds the whole flow from a clean checkout and runs the sign-off
+command and the project's own checks (scan shift, reset X, latency, clock
+report, power ratios, SLVT share). It takes about two hours on eight
+threads.
 
 Required tools, all found on the PATH: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),

@@ -87,8 +87,13 @@ The run ended with::
     open: ir, electrical, record
 
 The failures of rtl, slack and port skew were pending rows from r03 under
-which nothing failed any more, and they were removed. What stays open is
-listed in ``signoff/pending``:
+which nothing failed any more, and they were removed. The run was repeated
+with ``--record`` on the same layout, which wrote ``runs/signoff.csv`` and
+ended with::
+
+    SIGNOFF OPEN vqe (not signed off): 25 passed; open: ir, clocks, electrical
+
+What stays open is listed in ``signoff/pending``:
 
 - Clock slew at TT: 119 ps against 60 at 10 clock pins of one leaf.
 - Slew on the test_mode net: 2.25 ns at the clock gate SE pins, fixed in the

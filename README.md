@@ -41,8 +41,10 @@ estimates.
 
 ## Status
 
-The design is not signed off: the last full run ended with SIGNOFF FAIL,
-and `signoff/pending` lists what stays open. Closed are the specification,
+The design is not signed off. The last full run (r04, recorded in
+`runs/signoff.csv`) ended with SIGNOFF OPEN: 25 checks passed and every
+failure stands in `signoff/pending`, together with the idle power ratio of
+the project's own check. Closed are the specification,
 the reference model, the full RTL and its testbench (twelve runs), the
 mutation and coverage checks, the reset X check, the scan shift through all
 eight chains of the routed netlist, the index latency check, timing in both

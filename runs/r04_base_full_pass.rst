@@ -122,6 +122,15 @@ partial load. The SRAM power is taken from the specification's figures, so
 these are estimates. Of the idle cell power, 2.0 mW is leakage and 2.2 mW is
 clock power.
 
+The mutation check passed (29 of 30 and 19 of 20) with two survivors. Mutant
+13 holds the enable of a lane's tree-sum clock gate at 1, and mutant 97 makes
+a lane's scale register load on every cycle. Each only loads a register in
+cycles when nothing downstream reads it, so no port can show the change, and
+the tool's proof ran out of time on both. They stay listed here as untested
+by the bench. A third survivor of an earlier draw (the clk_cfg synchronizer
+output stuck at 1) was caught by the csr run's watchdog when the same change
+was made by hand in a copy of the RTL, and the difference was not traced.
+
 5. Next
 =======
 

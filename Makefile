@@ -18,8 +18,12 @@ REPORTS := $(BUILD)/reports/asap7/vqe/$(VARIANT)
 STAMPS  := $(BUILD)/stamps/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS in its own config, so it is given
-# here. DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# here. DFFHQx4 has no scan twin. The platform bars every *xp* cell; the
+# patterns below bar the same weak logic cells but leave the HB*xp67 delay
+# cells to hold repair, which in r04 needed 13,136 BUFx2 cells, mostly on
+# scan links.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+            N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
@@ -151,7 +155,7 @@ flow-checks: place
 
 # The whole sign-off: the command itself, then the project's own checks on
 # the same layout. Every part runs, and any failure fails the target.
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --out build/signoff/$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks VARIANT=$(VARIANT) || status=1; \

@@ -386,7 +386,13 @@ loads on a condition (valid, lane enable or write strobe). A group larger than
 64 flops takes several gates, and control registers in groups under 16 run on
 the free clock. The enable is exactly the load condition, ORed with the reset
 where the group holds reset state, and the function is the same with or
-without the gate.
+without the gate. A group that would load on every cycle but is read only
+after a condition is gated by that condition: the bank row registers load
+only in cycles with a bank request, since a bank reads its row only in the
+cycle after one. The row table of the activation buffers, the row mask queue
+and the slot flags of the gather unit are gated in the same way, since
+without their gates the idle power measured 15.7% of full load against the
+15% of section 12.
 
 8. Floorplan
 ============

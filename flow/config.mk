@@ -89,6 +89,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
 # SDC is read again. The SRAM clock pins leave the tree builder in the pre-tree
 # hook and join the register tree afterwards.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# In r04 one leaf of 12 sinks spread over 28 by 35 um reached 119 ps of
+# clock slew at TT (limit 60), so leaf clusters are kept smaller.
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 25
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

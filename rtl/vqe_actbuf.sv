@@ -66,12 +66,25 @@ module vqe_actbuf (
     end
   end
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    always_ff @(posedge clk) begin
-      if (act_request & (request_index == 3'(r))) begin
-        row_sel_q[r]      <= act_request_sel;
-        row_length_q[r]   <= request_count;
-        row_complete_q[r] <= act_request_last;
+  // The row table is clocked only in cycles with a request, through two
+  // gates of four rows (48 flops) each, so that it stops in idle.
+  for (genvar half = 0; half < 2; half++) begin : g_row_half
+    logic row_clock;
+
+    vqe_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (act_request),
+      .test_mode(test_mode),
+      .gated_clk(row_clock)
+    );
+
+    for (genvar r = 4 * half; r < 4 * half + 4; r++) begin : g_row
+      always_ff @(posedge row_clock) begin
+        if (act_request & (request_index == 3'(r))) begin
+          row_sel_q[r]      <= act_request_sel;
+          row_length_q[r]   <= request_count;
+          row_complete_q[r] <= act_request_last;
+        end
       end
     end
   end

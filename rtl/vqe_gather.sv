@@ -63,9 +63,26 @@ module vqe_gather #(
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_count <= 4'd0;
-      mask_queue <= '0;
     end else begin
       mask_count <= mask_count + 4'(row_start) - 4'(row_done);
+    end
+  end
+
+  // The mask queue changes only when a row starts or ends, or in reset, and
+  // is clocked only then (32 flops).
+  logic mask_clock;
+
+  vqe_clock_gate u_mask_gate (
+    .clk      (clk),
+    .enable   (reset | row_start | row_done),
+    .test_mode(test_mode),
+    .gated_clk(mask_clock)
+  );
+
+  always_ff @(posedge mask_clock) begin
+    if (reset) begin
+      mask_queue <= '0;
+    end else begin
       for (int entry = 0; entry < 8; entry++) begin
         if (row_start && (mask_tail == 4'(entry))) begin
           mask_queue[entry] <= row_mask;
@@ -127,7 +144,18 @@ module vqe_gather #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A bank reads its row only in the cycle after a request for it, so the
+  // row registers are clocked only in cycles with a request (56 flops).
+  logic bank_row_clock;
+
+  vqe_clock_gate u_bank_row_gate (
+    .clk      (clk),
+    .enable   (|bank_request),
+    .test_mode(test_mode),
+    .gated_clk(bank_row_clock)
+  );
+
+  always_ff @(posedge bank_row_clock) begin
     bank_row <= granted_row;
   end
 
@@ -277,9 +305,23 @@ module vqe_gather #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The slot flags change only when a codeword returns, and are clocked
+    // only then (18 flops).
+    logic flags_clock;
+
+    vqe_clock_gate u_flags_gate (
+      .clk      (clk),
+      .enable   (data_valid_q),
+      .test_mode(test_mode),
+      .gated_clk(flags_clock)
+    );
+
+    always_ff @(posedge flags_clock) begin
       slot_flags <= slot_flags_next;
-      flags_q    <= flags_next;
+    end
+
+    always_ff @(posedge clk) begin
+      flags_q <= flags_next;
     end
 
     always_ff @(posedge clk) begin

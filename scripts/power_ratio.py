@@ -45,6 +45,11 @@ if not re.search(r'^\s*power_run\s*=', config_text, re.M):
     fail(f"{args.config} has no [vars] power_run")
 if not re.search(r'^\s*workload\s*=\s*"\$power_run"', config_text, re.M):
     fail(f'{args.config} has no [power] workload = "$power_run"')
+# Each run is measured over its own steady window, which the bench marks
+# with FIGURE RUN_start_ns and RUN_end_ns.
+for key, var in (("from_ns", "power_from"), ("to_ns", "power_to")):
+    if not re.search(r'^\s*' + key + r'\s*=\s*"\$' + var + '"', config_text, re.M):
+        fail(f'{args.config} has no [power] {key} = "${var}"')
 
 tag = f"{args.variant}_" if args.variant else ""
 folders = {run: os.path.join(args.out, f"power_{tag}{run}") for run in RUNS}
@@ -55,7 +60,8 @@ folders = {run: os.path.join(args.out, f"power_{tag}{run}") for run in RUNS}
 if not args.reports_only:
     for run in RUNS:
         command = ["signoff", "run", args.config, "--only", "power",
-                   "-D", f"power_run=test={run}", "-j", str(args.jobs), "--out", folders[run]]
+                   "-D", f"power_run=test={run}", "-D", f"power_from={run}_start_ns",
+                   "-D", f"power_to={run}_end_ns", "-j", str(args.jobs), "--out", folders[run]]
         if args.variant:
             command[3:3] = ["-D", f"variant={args.variant}"]
         print("+ " + " ".join(command), flush=True)
@@ -75,6 +81,7 @@ problems = []
 cell_mw = {}
 total_mw = {}
 macro_mw = {}
+window_ns = {}
 
 for run in RUNS:
     path = os.path.join(folders[run], "report.json")
@@ -97,12 +104,13 @@ for run in RUNS:
     figures = dict(report.get("figures", {}))
     for name, figure in power.get("figures", {}).items():
         figures[name] = figure.get("value") if isinstance(figure, dict) else figure
-    missing = [name for name in ("power_mw", "macro_power_mw")
+    missing = [name for name in ("power_mw", "macro_power_mw", "workload_ns")
                if not isinstance(figures.get(name), (int, float))]
     if missing:
         problems.append(f"{run}: {path} has no {' or '.join(missing)}")
         continue
 
+    window_ns[run] = float(figures["workload_ns"])
     total_mw[run] = float(figures["power_mw"])
     macro_mw[run] = float(figures["macro_power_mw"])
     cell_mw[run] = total_mw[run] - macro_mw[run]
@@ -121,10 +129,10 @@ for run in targets:
         ratios[run] = 100.0 * cell_mw[run] / full
 
 print()
-print(f"{'Run':<10} {'Total mW':>10} {'Macros mW':>10} {'Cells mW':>10} {'Ratio':>8} {'Target':>8}")
+print(f"{'Run':<10} {'Window ns':>10} {'Total mW':>10} {'Macros mW':>10} {'Cells mW':>10} {'Ratio':>8} {'Target':>8}")
 for run in RUNS:
     row = f"{run:<10}"
-    for table in (total_mw, macro_mw, cell_mw):
+    for table in (window_ns, total_mw, macro_mw, cell_mw):
         row += f" {table[run]:>10.3f}" if run in table else f" {'-':>10}"
     if run in targets:
         ratio = f"{ratios[run]:.1f}%" if run in ratios else "-"

@@ -12,13 +12,21 @@ patience = 2
 related_clocks = [["clk_cfg", "clk_core"]]
 
 # The flow variant is chosen with -D variant=NAME, and the bench run that
-# gives the activity for power with -D power_run=test=NAME.
+# gives the activity for power with -D power_run=test=NAME, its window
+# with -D power_from=FIGURE and -D power_to=FIGURE.
 [vars]
-variant   = "base"
-power_run = "test=workload"
+variant    = "base"
+power_run  = "test=workload"
+power_from = "workload_start_ns"
+power_to   = "workload_end_ns"
 
+# Power is measured over the run's steady window, which each power run
+# marks with FIGURE lines: the codebook and activation loads before it are
+# not part of the condition that the run stands for.
 [power]
 workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 [files]
 synth = "build/flow/results/asap7/vqe/$variant/1_2_yosys.v"

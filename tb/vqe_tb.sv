@@ -898,12 +898,17 @@ module vqe_tb;
   // Run: partial
   // ==========================================================================
   task automatic test_partial();
+    real start_ns;
+
     start_up();
     initial_loads();
     read_stream("");
     idx_gap_mode = 1;
+    start_ns     = $realtime;
     send_stream();
     wait_drained();
+    $display("FIGURE partial_start_ns %0.1f", start_ns);
+    $display("FIGURE partial_end_ns %0.1f", $realtime);
     wait_status_idle();
     check_counters(stream_beats, stream_issues, stream_rows, 0, 3);
     finish_run();

@@ -78,15 +78,23 @@ module vqe_actbuf (
       .gated_clk(row_clock)
     );
 
-    for (genvar r = 4 * half; r < 4 * half + 4; r++) begin : g_row
+    logic [3:0]      sel_q;
+    logic [3:0][9:0] length_q;
+    logic [3:0]      complete_q;
+
+    for (genvar r = 0; r < 4; r++) begin : g_row
       always_ff @(posedge row_clock) begin
-        if (act_request & (request_index == 3'(r))) begin
-          row_sel_q[r]      <= act_request_sel;
-          row_length_q[r]   <= request_count;
-          row_complete_q[r] <= act_request_last;
+        if (act_request & (request_index == 3'(4 * half + r))) begin
+          sel_q[r]      <= act_request_sel;
+          length_q[r]   <= request_count;
+          complete_q[r] <= act_request_last;
         end
       end
     end
+
+    assign row_sel_q[4*half +: 4]      = sel_q;
+    assign row_length_q[4*half +: 4]   = length_q;
+    assign row_complete_q[4*half +: 4] = complete_q;
   end
 
   // --------------------------------------------------------------------------

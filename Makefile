@@ -43,6 +43,7 @@ PLACE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/plan.tcl flow/outli
 CTS_INPUTS   := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/cts.tcl flow/post_cts.tcl \
                 flow/clock_balance.tcl
 ROUTE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/route.tcl
+ECO_INPUTS   := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/eco.tcl
 FINISH_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/finish.tcl
 VIEWS_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/views.tcl
 
@@ -67,6 +68,8 @@ $(STAMPS)/cts.hash: FORCE
 	$(call content_hash,$(CTS_INPUTS))
 $(STAMPS)/route.hash: FORCE
 	$(call content_hash,$(ROUTE_INPUTS))
+$(STAMPS)/eco.hash: FORCE
+	$(call content_hash,$(ECO_INPUTS))
 $(STAMPS)/finish.hash: FORCE
 	$(call content_hash,$(FINISH_INPUTS))
 $(STAMPS)/views.hash: FORCE
@@ -103,9 +106,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	  echo "global route overflow: $${overflow:-unknown}"; \
 	  [ "$$overflow" = 0 ]
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+# The routed database is rewritten by the ECO, from the copy of it that the
+# route stage keeps, so that the ECO can run again on its own.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	if [ -f $(RESULTS)/5_route_routed.odb ]; then cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb; \
+	  else cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb; fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -127,11 +139,12 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=fast
 	touch $@
 
-.PHONY: synth place cts route gds views
+.PHONY: synth place cts route eco gds views
 synth: $(STAMPS)/synth.done
 place: $(STAMPS)/place.done
 cts:   $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco:   $(STAMPS)/eco.done
 gds:   $(STAMPS)/finish.done
 views: $(STAMPS)/views.done
 
@@ -189,3 +202,17 @@ test: model-test bench-check xcheck latency-check
 clean:
 	rm -rf $(BUILD)/results/asap7/vqe/$(VARIANT) $(BUILD)/logs/asap7/vqe/$(VARIANT) \
 	       $(BUILD)/reports/asap7/vqe/$(VARIANT) $(BUILD)/objects/asap7/vqe/$(VARIANT) $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Pictures for the records
+# ----------------------------------------------------------------------------
+# The routed layout and the global routing congestion of the routed design.
+.PHONY: images
+images: gds
+	mkdir -p build/images/$(VARIANT)
+	QT_QPA_PLATFORM=offscreen VQE_ODB=$(RESULTS)/6_final.odb \
+	  VQE_PNG=build/images/$(VARIANT)/routed.png \
+	  openroad -threads $(NUM_CORES) -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen VQE_ODB=$(RESULTS)/5_1_grt.odb \
+	  VQE_PNG=build/images/$(VARIANT)/congestion.png \
+	  openroad -threads $(NUM_CORES) -exit scripts/congestion_image.tcl

@@ -1,0 +1,127 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database: threshold-voltage swaps only
+# ============================================================================
+
+# Run by the Makefile's eco stage through ORFS's run target, on
+# 5_route.odb, which it rewrites; the database before the ECO is kept as
+# 5_route_pre_eco.odb. The last setup misses after detailed routing are a
+# few picoseconds on paths whose wires are already final, so only cells are
+# changed for a faster threshold voltage of the same size. The ASAP7 L, R
+# and SL cells of one function and drive share their outline and pins, so no
+# cell moves and no wire changes; the script stops if a swap changes a
+# cell's outline or place. What it leaves is judged by the sign-off. Hold is
+# not repaired here, since a delay cell would need space and wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set pre_eco $::env(RESULTS_DIR)/5_route_pre_eco.odb
+
+# Parasitics of the routed wires, read into each corner. ASAP7 has one set
+# of extraction rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src detailed_routing
+
+proc eco_report {when} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  puts [format "eco.tcl: %s: worst setup %.1f ps, worst hold %.1f ps" \
+          $when [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  return [list $setup $hold]
+}
+
+# Cell outline and place of every instance before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] \
+    [$master getHeight] [$inst getLocation] [$inst getOrient]]
+}
+
+lassign [eco_report "before"] setup_before hold_before
+orfs_write_db $pre_eco
+
+if {$setup_before < 0} {
+  repair_timing -setup -sequence vt_swap -setup_margin 2 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -verbose
+}
+
+# A swap that opens a hold miss at the fast corner is undone: hold slack is
+# read on the output pins of the swapped cells, and a cell on a failing path
+# goes back to its master. This repeats until no swapped cell is on one.
+proc eco_swapped {block before} {
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+      lappend swapped $inst
+    }
+  }
+  return $swapped
+}
+
+set hold_floor [expr {min($hold_before, 0.0)}]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set undone 0
+  foreach inst [eco_swapped $block $before] {
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set slack [get_property [lindex $pin 0] slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $hold_floor * 1e12 - 1e-3} {
+        replace_cell [get_cells $name] [lindex [dict get $before $name] 0]
+        puts "eco.tcl: undo $name (hold [format %.1f $slack] ps)"
+        incr undone
+      }
+      break
+    }
+  }
+  puts "eco.tcl: pass $pass undid $undone swaps"
+  if {$undone == 0} {
+    break
+  }
+}
+
+# Every instance is still there, in its place, with its outline
+set swaps 0
+set count 0
+foreach inst [$block getInsts] {
+  incr count
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco.tcl: instance $name was added by the ECO"
+  }
+  lassign [dict get $before $name] master width height location orient
+  set new_master [$inst getMaster]
+  if {[$new_master getWidth] != $width || [$new_master getHeight] != $height
+      || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    error "eco.tcl: $name changed outline or place ($master to [$new_master getName])"
+  }
+  if {[$new_master getName] ne $master} {
+    puts "eco.tcl: swap $name $master -> [$new_master getName]"
+    incr swaps
+  }
+}
+if {$count != [dict size $before]} {
+  error "eco.tcl: [expr {[dict size $before] - $count}] instances were removed by the ECO"
+}
+puts "eco.tcl: $swaps threshold-voltage swaps"
+
+lassign [eco_report "after"] setup_after hold_after
+if {$setup_after < 0} {
+  puts "eco.tcl: setup misses are left after the ECO; the sign-off judges them"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

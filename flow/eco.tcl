@@ -7,7 +7,7 @@
 # 5_route.odb, which it rewrites; the database before the ECO is kept as
 # 5_route_pre_eco.odb. The last setup misses after detailed routing are a
 # few picoseconds on paths whose wires are already final, so only cells are
-# changed for a faster threshold voltage of the same size. The ASAP7 L, R
+# changed for a faster threshold voltage of the same size (the SL twin). The ASAP7 L, R
 # and SL cells of one function and drive share their outline and pins, so no
 # cell moves and no wire changes; the script stops if a swap changes a
 # cell's outline or place. What it leaves is judged by the sign-off. Hold is
@@ -28,7 +28,6 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-est::set_parasitics_src detailed_routing
 
 proc eco_report {when} {
   set setup [sta::worst_slack_cmd max]
@@ -49,10 +48,63 @@ foreach inst [$block getInsts] {
 lassign [eco_report "before"] setup_before hold_before
 orfs_write_db $pre_eco
 
-if {$setup_before < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 2 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-    -skip_size_down -skip_last_gasp -verbose
+# The swaps are made here rather than by repair_timing, which stops with a
+# segmentation fault in the global router's database callback
+# (GlobalRouter::addDirtyNet from dbInst::swapMaster) on a database that was
+# read after detailed routing. Each pass takes the failing setup paths and
+# moves every combinational cell on them that is not SL yet to its SL twin.
+# Flip-flops, clock gates and the clock tree keep their cells.
+proc eco_sl_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+    return ""
+  }
+  if {[string match DFF* $base] || [string match SDF* $base] || [string match ICG* $base]
+      || [string match DHL* $base] || [string match DLL* $base]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+
+for {set pass 1} {$pass <= 8 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set swapped_now 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+                      -endpoint_path_count 4 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+        continue
+      }
+      set twin [eco_sl_master [get_property $cell ref_name]]
+      if {$twin ne ""} {
+        replace_cell $cell $twin
+        incr swapped_now
+      }
+    }
+  }
+  puts [format "eco.tcl: setup pass %d: %d swaps, worst setup %.1f ps" \
+          $pass $swapped_now [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$swapped_now == 0} {
+    break
+  }
 }
 
 # A swap that opens a hold miss at the fast corner is undone: hold slack is

@@ -114,7 +114,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	if [ -f $(RESULTS)/5_route_routed.odb ]; then cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb; \
 	  else cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb; fi
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_plan ECO_STEP=plan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_apply ECO_STEP=apply
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done

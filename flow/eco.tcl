@@ -3,21 +3,60 @@
 # Timing ECO on the routed database: threshold-voltage swaps only
 # ============================================================================
 
-# Run by the Makefile's eco stage through ORFS's run target, on
-# 5_route.odb, which it rewrites; the database before the ECO is kept as
-# 5_route_pre_eco.odb. The last setup misses after detailed routing are a
+# Run by the Makefile's eco stage through ORFS's run target in two steps.
+# ECO_STEP=plan times 5_route.odb with extracted parasitics and writes the
+# chosen swaps to 5_4_eco_swaps.txt; ECO_STEP=apply reads 5_route.odb again
+# and makes those swaps, and rewrites it. The two steps are kept apart
+# because extract_parasitics drops the detailed router's patch shapes from
+# the database, so a database written after it loses its minimum-area
+# patches (15,475 Min_Area/M2 and 9 GDS wire misses in the first run that
+# wrote it). The last setup misses after detailed routing are a
 # few picoseconds on paths whose wires are already final, so only cells are
 # changed for a faster threshold voltage of the same size (the SL twin). The ASAP7 L, R
 # and SL cells of one function and drive share their outline and pins, so no
 # cell moves and no wire changes; the script stops if a swap changes a
 # cell's outline or place. What it leaves is judged by the sign-off. Hold is
 # not repaired here, since a delay cell would need space and wires.
+set step $::env(ECO_STEP)
+set swaps_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+
+if {$step eq "apply"} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  set channel [open $swaps_file r]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 3} {
+      error "eco.tcl: unreadable line in $swaps_file: $line"
+    }
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: no instance $name"
+    }
+    set old [$inst getMaster]
+    set new [$db findMaster $to]
+    if {[$old getName] ne $from || $new eq "NULL"
+        || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+      error "eco.tcl: cannot swap $name from [$old getName] to $to"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $channel
+  puts "eco.tcl: applied $count swaps"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  return
+} elseif {$step ne "plan"} {
+  error "eco.tcl: ECO_STEP is plan or apply, not $step"
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set pre_eco $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
 # Parasitics of the routed wires, read into each corner. ASAP7 has one set
 # of extraction rules, so both corners read the same file.
@@ -46,7 +85,6 @@ foreach inst [$block getInsts] {
 }
 
 lassign [eco_report "before"] setup_before hold_before
-orfs_write_db $pre_eco
 
 # The swaps are made here rather than by repair_timing, which stops with a
 # segmentation fault in the global router's database callback
@@ -176,4 +214,10 @@ if {$setup_after < 0} {
   puts "eco.tcl: setup misses are left after the ECO; the sign-off judges them"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The swaps, one per line: instance, old master, new master
+set channel [open $swaps_file w]
+foreach inst [eco_swapped $block $before] {
+  puts $channel [list [$inst getName] [lindex [dict get $before [$inst getName]] 0] \
+    [[$inst getMaster] getName]]
+}
+close $channel

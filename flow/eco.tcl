@@ -47,7 +47,7 @@ if {$step eq "apply"} {
   close $channel
   puts "eco.tcl: applied $count swaps"
   write_db $::env(RESULTS_DIR)/5_route.odb
-  return
+  exit
 } elseif {$step ne "plan"} {
   error "eco.tcl: ECO_STEP is plan or apply, not $step"
 }

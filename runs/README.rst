@@ -18,12 +18,16 @@ r01    ff9bff7   detailed place     -84.4     -7,899     -11.6     not routed   
 r02    b059181   detailed place     +18.6     0          -11.2     not routed   n/a    11,939 um2, 54%
 r03    ff9bff7   sign-off           -12.0     -60        +12.2     0            0      13,302 um2, 61%
 r04    b059181   sign-off           +0.3      0          +10.5     0            0      13,262 um2, 60%
+r05    db04986   sign-off           +2.7      0          +9.0      0            fail*  12,984 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
 repaired after the tree is built. Runs r03 and r04 give the sign-off figures
 with extracted parasitics, hold at the FF corner. r03 used the RTL of ff9bff7
-with the flow being written, r04 the RTL of b059181 with the flow of 2fce3ab.
+with the flow being written, r04 the RTL of b059181 with the flow of 2fce3ab,
+r05 the RTL of db04986 with the flow of b42f6de. (*) The 14,234 DRC markers of r05
+come from its ECO, which dropped the router's patch shapes; run r06 repeats
+the ECO and sign-off on the same routed database with the corrected ECO.
 
 2. Records
 ==========
@@ -37,3 +41,6 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
   older RTL.
 - ``r04_base_full_pass.rst``: the full pass of the current design, with the
   sign-off verdict and the project's own checks.
+- ``r05_base_full_pass.rst``: the pass with the idle clock gates, the new
+  SRAM grid and the VT-swap ECO; pictures ``r05_routed.png`` and
+  ``r05_congestion.png``, paths ``r05_worst_paths.txt``.

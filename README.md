@@ -9,55 +9,75 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Routed layout](runs/r04_routed.png)
+![Routed layout](runs/r05_routed.png)
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. Unless stated otherwise the figures come from run r04: the RTL of
-commit b059181 with the flow of commit 2fce3ab, routed and judged by
-`signoff run signoff/vqe.toml -D variant=base`. Power and IR drop rest on the
-typical-only SRAM models and the specification's SRAM power, so they are
-estimates.
+below. Unless stated otherwise the figures come from run r05: the RTL of
+commit db04986, routed by `make signoff` from a clean checkout of that
+commit and finished from the routed database with the flow of commit
+b42f6de (record `runs/r05_base_full_pass.rst`). Power and IR drop rest on
+the typical-only SRAM models and the specification's SRAM power, so they
+are estimates.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (r05) | Status |
 |---|---|---|---|
-| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +0.3 ps | met |
-| Hold at FF, func mode | >= 0 | +10.5 ps (SS +28.1 ps) | met |
-| Shift mode, SS and FF | >= 0 | setup +604.7 ps, hold +10.5 ps | met |
+| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +2.7 ps, TNS 0 (after 14 VT swaps in the ECO) | met |
+| Hold at FF, func mode | >= 0 | +9.0 ps (SS +19.6 ps), TNS 0 | met |
+| Shift mode, SS and FF | >= 0 | setup +559.6 / +751.5 ps, hold +19.6 / +9.0 ps | met |
 | Sustained throughput, random indices | >= 75% of peak | 81.5% (cycle model 81.4%) | met |
 | Index latency, accept to operand register | <= 5 cycles | 5 cycles (latency check) | met |
 | Ring latency | exactly 2 cycles | 2 cycles, every bit (bench, latency check) | met |
-| Utilization at floorplan | 54% | 54%, 60% after routing | met |
-| Aspect ratio | 1.5:1 | die 183.4 by 123.1 um | met |
-| Instances | about 50,000 plus 10 macros | 39,254 synthesized; 54,929 standard cells, 3,180 taps and 10 macros routed, 13,782 of them hold buffers | planned size corrected to the measured count |
-| SLVT share | <= 28% of cells | 6.14% | met |
-| Static IR drop | <= 2% per rail | VDD 2.23%, VSS 2.26% | open |
-| Idle power | <= 15% of full load | 23.1% (4.19 of 18.11 mW) | open |
-| Partial-load power | <= 40% of full load | 33.0% (5.98 of 18.11 mW) | met |
-| Clock pin slew at TT | <= 60 ps | 119 ps at 10 pins | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2.25 ns at the test_mode clock gate pins | open |
-| DRC, LVS, routing, antennas | clean | clean | met |
+| Utilization at floorplan | 54% | 54%, 59.8% after routing | met |
+| Aspect ratio | 1.5:1 | die 183.3 by 122.9 um | met |
+| Instances | about 50,000 plus 10 macros | 39,180 synthesized; 49,106 standard cells (7,790 hold buffers), 3,176 taps and 10 macros placed | met |
+| SLVT share | <= 28% of cells | 7.09% | met |
+| Static IR drop | <= 2% per rail | 1.69% (10.65 mV) | met |
+| Idle power | <= 15% of full load | 13.3% (2.93 of 21.98 mW cell power) | met |
+| Partial-load power | <= 40% of full load | 23.8% (5.23 of 21.98 mW) | met |
+| Clock pin slew at TT | <= 60 ps | 211 ps at 107 pins behind clock gates | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew 0.419 ns at 30 pins at SS (hold delay cells), 0.32-0.33 ns at test_mode SE pins | open |
+| DRC, LVS, routing | clean | failed in r05 by the ECO's dropped patches; r06 repeats it | open |
 
 ## Status
 
-The design is not signed off. The last full run (r04, recorded in
-`runs/signoff.csv`) ended with SIGNOFF OPEN: 25 checks passed and every
-failure stands in `signoff/pending`, together with the idle power ratio of
-the project's own check. Closed are the specification,
-the reference model, the full RTL and its testbench (twelve runs), the
-mutation and coverage checks, the reset X check, the scan shift through all
-eight chains of the routed netlist, the index latency check, timing in both
-modes at SS and FF, DRC, LVS and routing. Open are the static IR drop at the
-codebook banks, the idle power ratio, clock pin slew on one leaf of the tree
-and the unbuffered test_mode net (its flow fix, commit fa92bc7, has not been
-through a full run). The hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC) are built by `make views`.
+The design is not signed off. Run r05 ended with SIGNOFF FAIL: 22 checks
+passed; routing, DRC and LVS failed because the ECO of that run wrote the
+database after parasitic extraction, which drops the router's patch shapes;
+the record check failed because `runs/signoff.csv` still holds r04's
+figures. The ECO is corrected (commits 406d864 and 2515aab: it plans the
+swaps with extraction and applies them on a fresh read of the routed
+database) and run r06 repeats the ECO, finish and sign-off on the same
+routed database; its result is not in this commit. The IR drop and both
+power ratios are now met.
 
-RTL freeze is declared at commit b059181: 39,254 synthesized cells, 7,471 um2
-of standard cells and 5,698 um2 of macros, die 183.4 by 123.1 um at 54%
-utilization and 1.5:1. An RTL change after freeze needs a reason from a
-report, a review or a failing test, and coverage runs in CI.
+Closed: the specification, the reference model, the RTL and its testbench
+(twelve runs), mutation and coverage checks, the reset X check, the scan
+shift through all eight chains of the routed netlist, the index latency
+check, timing in both modes at SS, TT and FF, equivalence, gate-level
+simulation, IR drop, power and its ratios, the SLVT share and the clk_cfg to
+clk_core match (+27.4 ps at SS, +18.0 ps at FF, limit 30 ps).
+
+Open, each in `signoff/pending` or in the r05 record:
+- Clock slew at TT on the leaves behind the clock gates (211 ps against 60).
+- Slew at SS on hold delay cells driving long links (0.419 ns against
+  0.32) and at the test_mode clock-gate SE pins at TT and FF (0.32-0.33 ns).
+- Routing, DRC and LVS of the ECO'd layout (r06).
+- The Liberty views' own sessions time the design at -39.1 ps setup (slow)
+  and -5.25 ps hold (fast), against the sign-off's +2.7 and +9.0 ps; the
+  cause is not found, so the views are not yet fit for hand-off.
+- Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).
+
+RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes
+followed, each with a reason from a report or a failing check: the idle
+clock gates of e47f13e (idle power 15.7% of full load in r04's power report,
+limit 15%) and db04986 (each gated half of the row table with its own
+registers; the latency check's lint stopped on the shared array). The RTL
+of db04986 is the frozen RTL: 39,180 synthesized cells, 7,285 um2 of
+standard cells and 5,698 um2 of macros, die 183.3 by 122.9 um (core 181.1
+by 120.7 um) at 54% utilization and 1.5:1. An RTL change after freeze needs
+a reason from a report, a review or a failing test, and coverage runs in CI.
 
 ## Building and testing
 
@@ -65,14 +85,16 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 reference model's self-test, the function checks of the sign-off command
 (lock, design, bench, mutants, coverage), the four-state reset simulation,
 and the flow through placement with its constraint checks, the early sign-off
-run and the floorplan check. It takes about 25 minutes on eight threads.
+run and the floorplan check. It took 21 minutes on six threads on a clean checkout of db04986.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make views` (hand-off views in build/views), and `make signoff`,
 which builds the whole flow from a clean checkout and runs the sign-off
 command and the project's own checks (scan shift, reset X, latency, clock
-report, power ratios, SLVT share). It takes about two hours on eight
-threads.
+report, power ratios, SLVT share). It took about four hours on eight
+threads in r05, three of them in detailed routing. `make eco` runs the
+VT-swap ECO on the routed database, and `make images` draws the routed
+layout and the global-route congestion map.
 
 Required tools, all found on the PATH: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),

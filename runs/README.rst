@@ -19,6 +19,7 @@ r02    b059181   detailed place     +18.6     0          -11.2     not routed   
 r03    ff9bff7   sign-off           -12.0     -60        +12.2     0            0      13,302 um2, 61%
 r04    b059181   sign-off           +0.3      0          +10.5     0            0      13,262 um2, 60%
 r05    db04986   sign-off           +2.7      0          +9.0      0            fail*  12,984 um2, 60%
+r06    db04986   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -27,7 +28,8 @@ with extracted parasitics, hold at the FF corner. r03 used the RTL of ff9bff7
 with the flow being written, r04 the RTL of b059181 with the flow of 2fce3ab,
 r05 the RTL of db04986 with the flow of b42f6de. (*) The 14,234 DRC markers of r05
 come from its ECO, which dropped the router's patch shapes; run r06 repeats
-the ECO and sign-off on the same routed database with the corrected ECO.
+the ECO and sign-off on the same routed database with the corrected ECO
+(flow of 2515aab); its record is section 8 of the r05 record.
 
 2. Records
 ==========

@@ -157,3 +157,24 @@ proof of this ran out of time, so it is counted as a survivor; the bar is
 - Electrical slew: HB4xp67 drives at most a short link; hold repair should
   keep it off long nets, or a repair_design pass after hold repair should
   split them.
+
+8. r06: the corrected ECO on the same routed database
+=====================================================
+
+``make signoff VARIANT=base NUM_CORES=8`` ran at commit 2515aab on a copy of
+r05's build folder, from r05's routed database (kept by the route stage as
+``5_route_routed.odb``): the ECO planned the same 14 swaps (-18.9 ps to
++2.7 ps) and applied them on a fresh read of the database, then finish, GDS,
+views and the sign-off command ran. It ended with::
+
+    SIGNOFF FAIL vqe (not signed off): 26 passed; failed: ir; open: clocks,
+    electrical
+
+Routing (0 router violations), DRC (0 markers) and LVS passed, and so did
+record. ir failed only on the two IR pending rows that the checkout of
+2515aab still held, under which nothing failed (drop 1.69%); they are
+removed in the current ``signoff/pending``, and with it the same layout
+leaves clocks and electrical open. Timing, IR, power and cell figures are
+those of r05 to the last digit reported. The project's own checks of r06
+had not finished when this record was written; those of section 5 were run
+on r05's database, whose cells are the same.

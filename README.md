@@ -38,19 +38,19 @@ are estimates.
 | Partial-load power | <= 40% of full load | 23.8% (5.23 of 21.98 mW) | met |
 | Clock pin slew at TT | <= 60 ps | 211 ps at 107 pins behind clock gates | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew 0.419 ns at 30 pins at SS (hold delay cells), 0.32-0.33 ns at test_mode SE pins | open |
-| DRC, LVS, routing | clean | failed in r05 by the ECO's dropped patches; r06 repeats it | open |
+| DRC, LVS, routing | clean | clean in r06 (r05 failed on its ECO's dropped patches) | met |
 
 ## Status
 
-The design is not signed off. Run r05 ended with SIGNOFF FAIL: 22 checks
-passed; routing, DRC and LVS failed because the ECO of that run wrote the
-database after parasitic extraction, which drops the router's patch shapes;
-the record check failed because `runs/signoff.csv` still holds r04's
-figures. The ECO is corrected (commits 406d864 and 2515aab: it plans the
-swaps with extraction and applies them on a fresh read of the routed
-database) and run r06 repeats the ECO, finish and sign-off on the same
-routed database; its result is not in this commit. The IR drop and both
-power ratios are now met.
+The design is not signed off. Run r06 (section 8 of
+`runs/r05_base_full_pass.rst`) repeated the ECO, finish and sign-off of r05's
+routed database with the corrected ECO of commit 2515aab and ended with
+SIGNOFF FAIL: 26 checks passed, routing, DRC and LVS among them; ir failed
+only on two stale IR pending rows of that checkout (drop 1.69%), which are
+removed here, so the same layout leaves clock slew and electrical slew open
+under `signoff/pending`. Run r05 itself ended with routing, DRC and LVS
+failures, because its ECO wrote the database after parasitic extraction,
+which drops the router's patch shapes.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
@@ -63,7 +63,11 @@ Open, each in `signoff/pending` or in the r05 record:
 - Clock slew at TT on the leaves behind the clock gates (211 ps against 60).
 - Slew at SS on hold delay cells driving long links (0.419 ns against
   0.32) and at the test_mode clock-gate SE pins at TT and FF (0.32-0.33 ns).
-- Routing, DRC and LVS of the ECO'd layout (r06).
+- The project's own checks were run on r05's database, not on r06's, whose
+  cells are the same; `runs/signoff.csv` still holds r04's figures.
+- `make signoff` has not run end to end from a clean checkout of this
+  commit: r05 ran clean through routing and the rest was resumed from its
+  routed database.
 - The Liberty views' own sessions time the design at -39.1 ps setup (slow)
   and -5.25 ps hold (fast), against the sign-off's +2.7 and +9.0 ps; the
   cause is not found, so the views are not yet fit for hand-off.

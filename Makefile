@@ -134,10 +134,18 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	cp $(RESULTS)/6_final.v $(VIEWS)/vqe.v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_common \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=common CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_spef_slow \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=spef CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_slow \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_spef_fast \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=spef CORNERS=fast
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_fast \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc CORNERS=fast
 	touch $@
 
 .PHONY: synth place cts route eco gds views

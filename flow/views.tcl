@@ -3,9 +3,20 @@
 # Hand-off abstract, constraints, parasitics and timing models
 # ============================================================================
 
-# VIEWS_STEP common writes the abstract and the constraints. VIEWS_STEP model
-# runs once per corner, with only that corner's Liberty loaded, because the
-# fast model takes the slow clock-to-output when both are loaded.
+# VIEWS_STEP common writes the abstract. The other steps run once per corner,
+# each with only that corner's Liberty loaded, because the fast model takes
+# the slow clock-to-output when both are loaded: VIEWS_STEP spef extracts the
+# corner's parasitics, VIEWS_STEP model writes its timing model and
+# VIEWS_STEP sdc its constraints, both from those parasitics.
+#
+# The model is written without the ports' driving cells, since
+# write_timing_model would count the clock port's driver into every arc.
+# That takes about 45 ps of insertion delay off clk_core (11 fF on its port)
+# and 3 ps off clk_cfg, so the model session's own report reads the clk_cfg
+# to clk_core paths up to 42 ps tighter than sign-off (-39.1 ps at SS in
+# r06, on u_csr.lane_enable to a u_load clock gate). Those paths stay inside
+# the block and are not in the model. The sdc step reads the constraints
+# with the driving cells and reports the slack that sign-off sees.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -14,43 +25,54 @@ source $::env(LAYER_PARASITICS_FILE)
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNERS)
 set label [dict get {slow SS fast FF} $corner]
+set ::env(VQE_MODE) func
+set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
-# Abstract and constraints
+# Abstract
 # ----------------------------------------------------------------------------
 if {$::env(VIEWS_STEP) eq "common"} {
   write_abstract_lef -bloat_occupied_layers $views/vqe.lef
-
-  set ::env(VQE_MODE) func
-  set ::clock_tree_built 1
-  read_sdc $::env(VQE_SDC)
-  write_sdc -no_timestamp $views/vqe.sdc
-
-  # write_timing_model counts the input driving cell into every arc, so the
-  # models are written from a copy of the constraints without it.
-  set source [open $views/vqe.sdc]
-  set target [open $views/vqe_model.sdc w]
-  while {[gets $source line] >= 0} {
-    if {![string match set_driving_cell* $line]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics and timing model of one corner
+# Parasitics of one corner
 # ----------------------------------------------------------------------------
-read_sdc $views/vqe_model.sdc
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/vqe_$label.spef
+# The extraction has a session of its own, so that the model and the
+# constraints of a corner read the same file.
+if {$::env(VIEWS_STEP) eq "spef"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/vqe_$label.spef
+  exit
+}
 read_spef $views/vqe_$label.spef
 
+# ----------------------------------------------------------------------------
+# Constraints of one corner
+# ----------------------------------------------------------------------------
+if {$::env(VIEWS_STEP) eq "sdc"} {
+  read_sdc $::env(VQE_SDC)
+  write_sdc -no_timestamp $views/vqe_$label.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+# write_timing_model counts the input driving cell into every arc, so the
+# model is written from the constraints without it.
+rename set_driving_cell vqe_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(VQE_SDC)
+rename set_driving_cell {}
+rename vqe_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+puts "views.tcl: slack without the ports' driving cells (model session)"
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name vqe_$label -cell_name vqe $views/vqe_$label.lib

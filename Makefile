@@ -42,7 +42,7 @@ PLACE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/plan.tcl flow/outli
                 flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
 CTS_INPUTS   := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/cts.tcl flow/post_cts.tcl \
                 flow/clock_balance.tcl
-ROUTE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/route.tcl
+ROUTE_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/route.tcl flow/route_repair.tcl
 ECO_INPUTS   := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/eco.tcl
 FINISH_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/finish.tcl
 VIEWS_INPUTS := flow/config.mk flow/vqe.sdc flow/rc.tcl flow/views.tcl

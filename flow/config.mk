@@ -108,7 +108,8 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

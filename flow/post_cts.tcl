@@ -41,6 +41,208 @@ proc vqe_net_centre {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers beside their sinks
+# ----------------------------------------------------------------------------
+# Behind a clock gate the tree builder makes a small tree without sink
+# clustering, and puts its last buffers on the branch points of that tree,
+# up to 40 um away from the flops that they drive. Global routing keeps only
+# the nets between tree buffers on M4 and above; a net that reaches flops is
+# routed like a signal on M2 and M3. In r05 such a leaf (one BUFx12, 14 flops
+# 17 by 5 um apart, the buffer 35 um off) reached 211 ps of clock slew at TT
+# against the 60 ps limit. Each leaf buffer is therefore moved to the centre
+# of its sinks, with the tree builder's dummy loads on that net, so that the
+# long stretch runs between tree buffers on the upper layers. Where the sinks
+# lie in two groups, as on either side of an SRAM (at global route in the
+# first trial of this step, 25 leaves still spanned up to 26 um and reached
+# 98 ps), the buffer is split in two: a copy of it, driven from the same net,
+# takes the farther group, so that both groups keep the same number of
+# stages. Where a net drives both tree buffers and flops, flops more than
+# 20 um from the driver get a buffer of their own beside them.
+proc vqe_clock_tree_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match clkload* $name] \
+                || [string match clkinv_* $name]}]
+}
+
+proc vqe_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc vqe_move_centre {inst x y} {
+  set box [$inst getBBox]
+  set w [expr {[$box xMax] - [$box xMin]}]
+  set h [expr {[$box yMax] - [$box yMin]}]
+  $inst setLocation [expr {round($x - $w / 2.0)}] [expr {round($y - $h / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc vqe_group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [vqe_inst_centre [$iterm getInst]] sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Sinks within 12 um of their centre stay in one group. Otherwise they are
+# split in two around the two sinks farthest apart (a two-means clustering,
+# ten rounds).
+proc vqe_sink_groups {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [vqe_group_centre $sinks] cx cy
+  set spread 0.0
+  foreach iterm $sinks {
+    lassign [vqe_inst_centre [$iterm getInst]] sx sy
+    set spread [expr {max($spread, abs($sx - $cx) + abs($sy - $cy))}]
+  }
+  if {[llength $sinks] < 2 || $spread <= 12.0 * $dbu} {
+    return [list $sinks {}]
+  }
+  set best -1.0
+  foreach a $sinks {
+    lassign [vqe_inst_centre [$a getInst]] ax ay
+    foreach b $sinks {
+      lassign [vqe_inst_centre [$b getInst]] bx by
+      set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+      if {$d > $best} {
+        set best $d
+        set centres [list [list $ax $ay] [list $bx $by]]
+      }
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups {{} {}}
+    foreach iterm $sinks {
+      lassign [vqe_inst_centre [$iterm getInst]] sx sy
+      set d0 [expr {abs($sx - [lindex $centres 0 0]) + abs($sy - [lindex $centres 0 1])}]
+      set d1 [expr {abs($sx - [lindex $centres 1 0]) + abs($sy - [lindex $centres 1 1])}]
+      set k [expr {$d0 <= $d1 ? 0 : 1}]
+      lset groups $k [concat [lindex $groups $k] [list $iterm]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return [list $sinks {}]
+    }
+    set centres [list [vqe_group_centre [lindex $groups 0]] [vqe_group_centre [lindex $groups 1]]]
+  }
+  return $groups
+}
+
+proc vqe_place_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  set split 0
+  set far_loads {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set sinks {}
+    set dummies {}
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } elseif {[vqe_clock_tree_cell $load]} {
+        incr tree_loads
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+      lassign [vqe_inst_centre [$iterm getInst]] sx sy
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [vqe_inst_centre $inst] dx dy
+    if {!$tree_loads} {
+      lassign [vqe_sink_groups $sinks] near far
+      if {[llength $far]} {
+        # A copy of the buffer on the same input net takes the second group:
+        # insert_buffer puts it in front of that group, and its input then
+        # moves to the net that feeds the original. The netlist is edited
+        # through the timer's commands, which keep the parasitics estimate in
+        # step (odb edits left it inconsistent, EST-0104). odb names carry
+        # the escapes that these commands expect.
+        incr split
+        set pins {}
+        foreach iterm $far {
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        lassign [vqe_group_centre $far] fx fy
+        set copy [get_full_name [insert_buffer -load_pins $pins -buffer_cell [[$inst getMaster] getName] \
+          -location [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]] \
+          -buffer_name clkbuf_split -net_name clknet_split]]
+        disconnect_pin [$net getName] $copy/A
+        connect_pin [[[$inst findITerm A] getNet] getName] $copy/A
+        [[[$block findInst $copy] findITerm Y] getNet] setSigType CLOCK
+      }
+      lassign [vqe_group_centre $near] x y
+      if {[llength $far] || abs($x - $dx) + abs($y - $dy) > 6.0 * $dbu} {
+        vqe_move_centre $inst $x $y
+        foreach dummy $dummies {
+          vqe_move_centre $dummy $x $y
+        }
+        incr moved
+      }
+    } else {
+      set far {}
+      foreach iterm $sinks {
+        lassign [vqe_inst_centre [$iterm getInst]] sx sy
+        if {abs($sx - $dx) + abs($sy - $dy) > 20.0 * $dbu} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far]} {
+        lappend far_loads $far
+      }
+    }
+  }
+  foreach far $far_loads {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $far {
+      lassign [vqe_inst_centre [$iterm getInst]] sx sy
+      set x [expr {$x + $sx}]
+      set y [expr {$y + $sy}]
+      # odb names carry the escapes that get_pins expects.
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {$x / [llength $far] / $dbu}]
+    set y [expr {$y / [llength $far] / $dbu}]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name clkbuf_near -net_name clknet_near
+  }
+  puts "post_cts.tcl: $moved leaf buffers moved to their sinks, $split split in two, [llength $far_loads] groups of far sinks given a buffer"
+}
+
+vqe_place_leaf_buffers
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM joins the nearest leaf net of the register tree, whose latency

@@ -165,15 +165,6 @@ proc vqe_place_leaf_buffers {} {
     if {![llength $sinks]} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach iterm $sinks {
-      lassign [vqe_inst_centre [$iterm getInst]] sx sy
-      set x [expr {$x + $sx}]
-      set y [expr {$y + $sy}]
-    }
-    set x [expr {$x / [llength $sinks]}]
-    set y [expr {$y / [llength $sinks]}]
     lassign [vqe_inst_centre $inst] dx dy
     if {!$tree_loads} {
       lassign [vqe_sink_groups $sinks] near far
@@ -219,18 +210,14 @@ proc vqe_place_leaf_buffers {} {
     }
   }
   foreach far $far_loads {
-    set x 0.0
-    set y 0.0
     set pins {}
     foreach iterm $far {
-      lassign [vqe_inst_centre [$iterm getInst]] sx sy
-      set x [expr {$x + $sx}]
-      set y [expr {$y + $sy}]
       # odb names carry the escapes that get_pins expects.
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    set x [expr {$x / [llength $far] / $dbu}]
-    set y [expr {$y / [llength $far] / $dbu}]
+    lassign [vqe_group_centre $far] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
     insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
       -buffer_name clkbuf_near -net_name clknet_near
   }

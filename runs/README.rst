@@ -20,6 +20,7 @@ r03    ff9bff7   sign-off           -12.0     -60        +12.2     0            
 r04    b059181   sign-off           +0.3      0          +10.5     0            0      13,262 um2, 60%
 r05    db04986   sign-off           +2.7      0          +9.0      0            fail*  12,984 um2, 60%
 r06    db04986   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
+r07    1468014   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -29,7 +30,9 @@ with the flow being written, r04 the RTL of b059181 with the flow of 2fce3ab,
 r05 the RTL of db04986 with the flow of b42f6de. (*) The 14,234 DRC markers of r05
 come from its ECO, which dropped the router's patch shapes; run r06 repeats
 the ECO and sign-off on the same routed database with the corrected ECO
-(flow of 2515aab); its record is section 8 of the r05 record.
+(flow of 2515aab); its record is section 8 of the r05 record. r07 is the first
+``make signoff`` that ran end to end from a clean checkout (flow of 1468014,
+RTL of db04986); it repeats r06's figures exactly.
 
 2. Records
 ==========
@@ -46,3 +49,5 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
 - ``r05_base_full_pass.rst``: the pass with the idle clock gates, the new
   SRAM grid and the VT-swap ECO; pictures ``r05_routed.png`` and
   ``r05_congestion.png``, paths ``r05_worst_paths.txt``.
+- ``r07_clean_pass.rst``: ``make signoff`` end to end from a clean checkout
+  of 1468014, with the verdict and the own checks.

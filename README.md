@@ -14,14 +14,14 @@ level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. Unless stated otherwise the figures come from run r05: the RTL of
-commit db04986, routed by `make signoff` from a clean checkout of that
-commit and finished from the routed database with the flow of commit
-b42f6de (record `runs/r05_base_full_pass.rst`). Power and IR drop rest on
+below. Unless stated otherwise the figures come from run r07: `make signoff`
+end to end from a clean checkout of commit 1468014 (RTL of db04986, record
+`runs/r07_clean_pass.rst`), which repeated r05 and r06 to the last digit
+reported. Power and IR drop rest on
 the typical-only SRAM models and the specification's SRAM power, so they
 are estimates.
 
-| Target | Limit | Measured (r05) | Status |
+| Target | Limit | Measured (r07) | Status |
 |---|---|---|---|
 | Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +2.7 ps, TNS 0 (after 14 VT swaps in the ECO) | met |
 | Hold at FF, func mode | >= 0 | +9.0 ps (SS +19.6 ps), TNS 0 | met |
@@ -38,19 +38,21 @@ are estimates.
 | Partial-load power | <= 40% of full load | 23.8% (5.23 of 21.98 mW) | met |
 | Clock pin slew at TT | <= 60 ps | 211 ps at 107 pins behind clock gates | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew 0.419 ns at 30 pins at SS (hold delay cells), 0.32-0.33 ns at test_mode SE pins | open |
-| DRC, LVS, routing | clean | clean in r06 (r05 failed on its ECO's dropped patches) | met |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS passed, 0 router violations (r07) | met |
 
 ## Status
 
-The design is not signed off. Run r06 (section 8 of
-`runs/r05_base_full_pass.rst`) repeated the ECO, finish and sign-off of r05's
-routed database with the corrected ECO of commit 2515aab and ended with
-SIGNOFF FAIL: 26 checks passed, routing, DRC and LVS among them; ir failed
-only on two stale IR pending rows of that checkout (drop 1.69%), which are
-removed here, so the same layout leaves clock slew and electrical slew open
-under `signoff/pending`. Run r05 itself ended with routing, DRC and LVS
-failures, because its ECO wrote the database after parasitic extraction,
-which drops the router's patch shapes.
+The design is not signed off. Run r07, `make signoff` from a clean checkout
+of commit 1468014 with no stage resumed by hand, reached GDS and ended with
+SIGNOFF FAIL: 26 checks passed (routing, DRC, LVS, IR, slack, power, gate
+simulation and coverage among them); clocks and electrical are open under
+`signoff/pending` (clock slew at TT, slew at SS, TT and FF), and record
+failed because `runs/signoff.csv` still held r04's figures.
+
+The flow commits after 1468014 (d41036a views, 53243a6 and 6f83b6c clock
+leaves and slew repair) are aimed at the two open items and had not been
+through a full sign-off when these figures were written; see the run table
+in `runs/README.rst` for the run that takes them.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
@@ -63,14 +65,9 @@ Open, each in `signoff/pending` or in the r05 record:
 - Clock slew at TT on the leaves behind the clock gates (211 ps against 60).
 - Slew at SS on hold delay cells driving long links (0.419 ns against
   0.32) and at the test_mode clock-gate SE pins at TT and FF (0.32-0.33 ns).
-- The project's own checks were run on r05's database, not on r06's, whose
-  cells are the same; `runs/signoff.csv` still holds r04's figures.
-- `make signoff` has not run end to end from a clean checkout of this
-  commit: r05 ran clean through routing and the rest was resumed from its
-  routed database.
-- The Liberty views' own sessions time the design at -39.1 ps setup (slow)
-  and -5.25 ps hold (fast), against the sign-off's +2.7 and +9.0 ps; the
-  cause is not found, so the views are not yet fit for hand-off.
+- `runs/signoff.csv` still holds r04's figures, so record fails.
+- `make signoff` ran end to end from a clean checkout of 1468014 (r07), not
+  of this commit, whose flow changes the clock tree and global route steps.
 - Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).
 
 RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes
@@ -92,11 +89,14 @@ and the flow through placement with its constraint checks, the early sign-off
 run and the floorplan check. It took 21 minutes on six threads on a clean checkout of db04986.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make views` (hand-off views in build/views), and `make signoff`,
+`make gds`, `make views` (hand-off views in build/views: GDS, LEF,
+netlist, and per corner the SPEF, the SDC and the Liberty model, each
+corner in sessions with only its Liberty loaded), and `make signoff`,
 which builds the whole flow from a clean checkout and runs the sign-off
 command and the project's own checks (scan shift, reset X, latency, clock
-report, power ratios, SLVT share). It took about four hours on eight
-threads in r05, three of them in detailed routing. `make eco` runs the
+report, power ratios, SLVT share). It took 5 h 45 min on six threads in
+r07, 4 h 9 min of them in detailed routing with a second run sharing the
+machine. `make eco` runs the
 VT-swap ECO on the routed database, and `make images` draws the routed
 layout and the global-route congestion map.
 

@@ -21,6 +21,8 @@ r04    b059181   sign-off           +0.3      0          +10.5     0            
 r05    db04986   sign-off           +2.7      0          +9.0      0            fail*  12,984 um2, 60%
 r06    db04986   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
 r07    1468014   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
+r08    6f83b6c   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
+r09    93b3fab   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -32,7 +34,10 @@ come from its ECO, which dropped the router's patch shapes; run r06 repeats
 the ECO and sign-off on the same routed database with the corrected ECO
 (flow of 2515aab); its record is section 8 of the r05 record. r07 is the first
 ``make signoff`` that ran end to end from a clean checkout (flow of 1468014,
-RTL of db04986); it repeats r06's figures exactly.
+RTL of db04986); it repeats r06's figures exactly. r08 takes the clock-leaf and slew-repair
+flow of 6f83b6c from the same placed database; r09 is the sign-off command
+alone on r08's layout from the checkout of 93b3fab with the pending rows
+removed (as committed with its record) and ``--record``.
 
 2. Records
 ==========
@@ -51,3 +56,7 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
   ``r05_congestion.png``, paths ``r05_worst_paths.txt``.
 - ``r07_clean_pass.rst``: ``make signoff`` end to end from a clean checkout
   of 1468014, with the verdict and the own checks.
+- ``r08_clock_leaves.rst``: the clock leaves beside their sinks and the slew
+  repair after hold repair, with r09 in its section 6; pictures
+  ``r08_routed.png`` and ``r08_congestion.png``, paths
+  ``r08_worst_paths.txt``.

@@ -70,8 +70,12 @@ Run by ``make signoff`` after the command, on the same layout:
   traced length and polarity.
 - clock report: PASS, clk_cfg - clk_core at the register file +27.4 ps at
   SS and +18.0 ps at FF (limit 30 ps).
-- power ratios and SLVT share: still running when this record was first
-  written (r05, with the same cells: idle 13.3%, partial 23.8%, SLVT 7.09%).
+- power ratios (cell power at SS, final netlist, extracted parasitics, each
+  bench run's steady window): PASS, idle 13.3% (2.928 of 21.977 mW, limit
+  15%), partial 23.8% (5.228 mW, limit 40%).
+- SLVT share: PASS, 7.09% (3,483 cells, limit 28%).
+
+``make signoff`` took 6 h 4 min in all (real time), the own checks included.
 
 4. Views
 ========

@@ -9,65 +9,70 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Routed layout](runs/r05_routed.png)
+![Routed layout](runs/r08_routed.png)
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. Unless stated otherwise the figures come from run r07: `make signoff`
-end to end from a clean checkout of commit 1468014 (RTL of db04986, record
-`runs/r07_clean_pass.rst`), which repeated r05 and r06 to the last digit
-reported. Power and IR drop rest on
-the typical-only SRAM models and the specification's SRAM power, so they
-are estimates.
+below. The figures come from run r08: the flow of commit 6f83b6c (clock tree,
+global route, views) from the placed database of a clean checkout of the
+frozen RTL, then `make signoff` from the routed database (record
+`runs/r08_clock_leaves.rst`), with the pending rows removed and the figures
+recorded in r09 on the same layout. Run r07 (`runs/r07_clean_pass.rst`) is
+`make signoff` end to end from a clean checkout of commit 1468014, the flow
+before these changes; where it differs, its figure is given in brackets.
+Power and IR drop rest on the typical-only SRAM models and the
+specification's SRAM power, so they are estimates.
 
-| Target | Limit | Measured (r07) | Status |
+| Target | Limit | Measured (r08) | Status |
 |---|---|---|---|
-| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +2.7 ps, TNS 0 (after 14 VT swaps in the ECO) | met |
-| Hold at FF, func mode | >= 0 | +9.0 ps (SS +19.6 ps), TNS 0 | met |
-| Shift mode, SS and FF | >= 0 | setup +559.6 / +751.5 ps, hold +19.6 / +9.0 ps | met |
+| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +10.7 ps, TNS 0, after 18 VT swaps in the ECO (r07 +2.7 ps) | met |
+| Hold at FF, func mode | >= 0 | +8.8 ps (SS +29.8 ps), TNS 0 (r07 +9.0 ps) | met |
+| Shift mode, SS and FF | >= 0 | setup +559.6 / +751.9 ps, hold +29.8 / +8.8 ps | met |
 | Sustained throughput, random indices | >= 75% of peak | 81.5% (cycle model 81.4%) | met |
 | Index latency, accept to operand register | <= 5 cycles | 5 cycles (latency check) | met |
 | Ring latency | exactly 2 cycles | 2 cycles, every bit (bench, latency check) | met |
 | Utilization at floorplan | 54% | 54%, 59.8% after routing | met |
 | Aspect ratio | 1.5:1 | die 183.3 by 122.9 um | met |
-| Instances | about 50,000 plus 10 macros | 39,180 synthesized; 49,106 standard cells (7,790 hold buffers), 3,176 taps and 10 macros placed | met |
-| SLVT share | <= 28% of cells | 7.09% | met |
-| Static IR drop | <= 2% per rail | 1.69% (10.65 mV) | met |
-| Idle power | <= 15% of full load | 13.3% (2.93 of 21.98 mW cell power) | met |
-| Partial-load power | <= 40% of full load | 23.8% (5.23 of 21.98 mW) | met |
-| Clock pin slew at TT | <= 60 ps | 211 ps at 107 pins behind clock gates | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew 0.419 ns at 30 pins at SS (hold delay cells), 0.32-0.33 ns at test_mode SE pins | open |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS passed, 0 router violations (r07) | met |
+| Instances | about 50,000 plus 10 macros | 39,180 synthesized; 48,953 standard cells (r07 49,106), 3,176 taps and 10 macros placed | met |
+| SLVT share | <= 28% of cells | 6.97% (3,413 cells) (r07 7.09%) | met |
+| Static IR drop | <= 2% per rail | 1.69% (10.64 mV) | met |
+| Idle power | <= 15% of full load | 13.9% (3.07 of 22.04 mW cell power) (r07 13.3%) | met |
+| Partial-load power | <= 40% of full load | 24.3% (5.35 of 22.04 mW) (r07 23.8%) | met |
+| Clock pin slew at TT | <= 60 ps | 58.3 ps, 0 of 7,516 pins over (r07 211 ps at 107 pins) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.315 / 0.307 / 0.317 ns at SS / TT / FF against 0.32 (r07 0.419 ns at 30 pins) | met |
+| DRC, LVS, routing | clean | 0 DRC markers, LVS passed, 0 router violations | met |
 
 ## Status
 
-The design is not signed off. Run r07, `make signoff` from a clean checkout
-of commit 1468014 with no stage resumed by hand, reached GDS and ended with
-SIGNOFF FAIL: 26 checks passed (routing, DRC, LVS, IR, slack, power, gate
-simulation and coverage among them); clocks and electrical are open under
-`signoff/pending` (clock slew at TT, slew at SS, TT and FF), and record
-failed because `runs/signoff.csv` still held r04's figures.
+Signed off at the layout of run r08: the sign-off command, run on that
+layout from the checkout of 93b3fab with no pending rows (run r09), ended
+with SIGNOFF PASS vqe: 28 checks passed, five not applicable (frozen,
+antenna, rebuilt, levels, faults) and record not applicable because that run
+wrote `runs/signoff.csv`. `signoff/pending` is empty.
 
-The flow commits after 1468014 (d41036a views, 53243a6 and 6f83b6c clock
-leaves and slew repair) are aimed at the two open items and had not been
-through a full sign-off when these figures were written; see the run table
-in `runs/README.rst` for the run that takes them.
+r08 ran the flow of 6f83b6c from the placed database of a clean checkout;
+the last `make signoff` run end to end from a clean checkout is r07
+(commit 1468014, the flow before the clock-leaf and slew-repair changes),
+which ended with SIGNOFF FAIL, clocks and electrical open.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
 shift through all eight chains of the routed netlist, the index latency
 check, timing in both modes at SS, TT and FF, equivalence, gate-level
-simulation, IR drop, power and its ratios, the SLVT share and the clk_cfg to
-clk_core match (+27.4 ps at SS, +18.0 ps at FF, limit 30 ps).
+simulation, IR drop, power and its ratios, the SLVT share, clock and signal
+slew, and the clk_cfg to clk_core match (+18.9 ps at SS, +12.7 ps at FF in
+r08, limit 30 ps).
 
-Open, each in `signoff/pending` or in the r05 record:
-- Clock slew at TT on the leaves behind the clock gates (211 ps against 60).
-- Slew at SS on hold delay cells driving long links (0.419 ns against
-  0.32) and at the test_mode clock-gate SE pins at TT and FF (0.32-0.33 ns).
-- `runs/signoff.csv` still holds r04's figures, so record fails.
-- `make signoff` ran end to end from a clean checkout of 1468014 (r07), not
-  of this commit, whose flow changes the clock tree and global route steps.
+Open:
+- `make signoff` has run end to end from a clean checkout of 1468014 (r07),
+  not of this commit; r08 ran the new clock tree and global route steps from
+  the same placed database and went on through `make signoff`.
+- Clock slew at TT is 58.3 ps against the 60 ps limit, a thin margin.
+- The timing models' own sessions, written without the ports' driving
+  cells, read -0.21 ps setup at SS and -6.02 ps hold at FF; the constraint
+  sessions read what sign-off reads. The FF hold path of the model session
+  was not traced.
 - Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).
 
 RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes

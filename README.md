@@ -91,7 +91,8 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 reference model's self-test, the function checks of the sign-off command
 (lock, design, bench, mutants, coverage), the four-state reset simulation,
 and the flow through placement with its constraint checks, the early sign-off
-run and the floorplan check. It took 21 minutes on six threads on a clean checkout of db04986.
+run and the floorplan check. Through `.ci/run` with an empty HOME it passed
+on a clean checkout of 1c5401b in 24 minutes (8 threads).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make views` (hand-off views in build/views: GDS, LEF,
@@ -99,7 +100,7 @@ netlist, and per corner the SPEF, the SDC and the Liberty model, each
 corner in sessions with only its Liberty loaded), and `make signoff`,
 which builds the whole flow from a clean checkout and runs the sign-off
 command and the project's own checks (scan shift, reset X, latency, clock
-report, power ratios, SLVT share). It took 5 h 45 min on six threads in
+report, power ratios, SLVT share). It took 6 h 4 min on six threads in
 r07, 4 h 9 min of them in detailed routing with a second run sharing the
 machine. `make eco` runs the
 VT-swap ECO on the routed database, and `make images` draws the routed

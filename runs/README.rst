@@ -23,6 +23,7 @@ r06    db04986   sign-off           +2.7      0          +9.0      0            
 r07    1468014   sign-off           +2.7      0          +9.0      0            0      12,984 um2, 60%
 r08    6f83b6c   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
 r09    93b3fab   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
+r10    c1fae5c   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -37,7 +38,9 @@ the ECO and sign-off on the same routed database with the corrected ECO
 RTL of db04986); it repeats r06's figures exactly. r08 takes the clock-leaf and slew-repair
 flow of 6f83b6c from the same placed database; r09 is the sign-off command
 alone on r08's layout from the checkout of 93b3fab with the pending rows
-removed (as committed with its record) and ``--record``.
+removed (as committed with its record) and ``--record``. r10 is ``make
+signoff`` end to end from a clean checkout of c1fae5c, the final flow; its
+databases equal r08's byte for byte, and its verdict is SIGNOFF PASS.
 
 2. Records
 ==========
@@ -60,3 +63,6 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
   repair after hold repair, with r09 in its section 6; pictures
   ``r08_routed.png`` and ``r08_congestion.png``, paths
   ``r08_worst_paths.txt``.
+- ``r10_clean_signoff.rst``: ``make signoff`` end to end from a clean
+  checkout of c1fae5c, SIGNOFF PASS, with the traces of the model session's
+  hold path, the idle power rise and the worst clock pin.

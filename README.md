@@ -14,17 +14,17 @@ level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. The figures come from run r08: the flow of commit 6f83b6c (clock tree,
-global route, views) from the placed database of a clean checkout of the
-frozen RTL, then `make signoff` from the routed database (record
-`runs/r08_clock_leaves.rst`), with the pending rows removed and the figures
-recorded in r09 on the same layout. Run r07 (`runs/r07_clean_pass.rst`) is
-`make signoff` end to end from a clean checkout of commit 1468014, the flow
-before these changes; where it differs, its figure is given in brackets.
+below. The figures come from run r10: `make signoff` end to end from a clean
+checkout of commit c1fae5c in an empty build folder (record
+`runs/r10_clean_signoff.rst`). Its databases equal those of run r08
+(`runs/r08_clock_leaves.rst`) byte for byte, so the pictures and worst
+paths of r08 show this layout. Run r07 (`runs/r07_clean_pass.rst`) is the
+same from commit 1468014, the flow before the clock-leaf and slew-repair
+changes; where it differs, its figure is given in brackets.
 Power and IR drop rest on the typical-only SRAM models and the
 specification's SRAM power, so they are estimates.
 
-| Target | Limit | Measured (r08) | Status |
+| Target | Limit | Measured (r10) | Status |
 |---|---|---|---|
 | Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +10.7 ps, TNS 0, after 18 VT swaps in the ECO (r07 +2.7 ps) | met |
 | Hold at FF, func mode | >= 0 | +8.8 ps (SS +29.8 ps), TNS 0 (r07 +9.0 ps) | met |
@@ -45,16 +45,11 @@ specification's SRAM power, so they are estimates.
 
 ## Status
 
-Signed off at the layout of run r08: the sign-off command, run on that
-layout from the checkout of 93b3fab with no pending rows (run r09), ended
-with SIGNOFF PASS vqe: 28 checks passed, five not applicable (frozen,
-antenna, rebuilt, levels, faults) and record not applicable because that run
-wrote `runs/signoff.csv`. `signoff/pending` is empty.
-
-r08 ran the flow of 6f83b6c from the placed database of a clean checkout;
-the last `make signoff` run end to end from a clean checkout is r07
-(commit 1468014, the flow before the clock-leaf and slew-repair changes),
-which ended with SIGNOFF FAIL, clocks and electrical open.
+Signed off: `make signoff` from a clean checkout of c1fae5c (run r10)
+reached GDS and ended with SIGNOFF PASS vqe: 29 checks passed, record
+among them against the figures in `runs/signoff.csv`, and five not
+applicable (frozen, antenna, rebuilt, levels, faults). `signoff/pending` is
+empty. The project's own checks passed in the same run.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
@@ -62,17 +57,22 @@ shift through all eight chains of the routed netlist, the index latency
 check, timing in both modes at SS, TT and FF, equivalence, gate-level
 simulation, IR drop, power and its ratios, the SLVT share, clock and signal
 slew, and the clk_cfg to clk_core match (+18.9 ps at SS, +12.7 ps at FF in
-r08, limit 30 ps).
+r10, limit 30 ps).
 
 Open:
-- `make signoff` has run end to end from a clean checkout of 1468014 (r07),
-  not of this commit; r08 ran the new clock tree and global route steps from
-  the same placed database and went on through `make signoff`.
-- Clock slew at TT is 58.3 ps against the 60 ps limit, a thin margin.
+- Thin margins at three limits (r10): clock slew at TT 58.3 ps against
+  60, on a register hung directly on a second-level node of the register
+  tree (one BUFx8 for ten loads over 70 um); worst slew 0.317 ns against
+  0.32 at FF; clk_core port skew 43.7 ps against 50.
 - The timing models' own sessions, written without the ports' driving
   cells, read -0.21 ps setup at SS and -6.02 ps hold at FF; the constraint
-  sessions read what sign-off reads. The FF hold path of the model session
-  was not traced.
+  sessions read what sign-off reads. The FF path is the clk_core counter
+  read into clk_cfg's read register: without the port's driving cell
+  clk_core launches 15 ps earlier. It is inside the block and not an arc
+  of the model, but a top that drives clk_core with a sharper edge than
+  the specification's driving cell shifts it the same way.
+- Idle power is 13.9% of full load against 15%; the leaf split's 75 clock
+  buffers on the free tree ahead of the clock gates add 0.2 mW in idle.
 - Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).
 
 RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes
@@ -100,9 +100,8 @@ netlist, and per corner the SPEF, the SDC and the Liberty model, each
 corner in sessions with only its Liberty loaded), and `make signoff`,
 which builds the whole flow from a clean checkout and runs the sign-off
 command and the project's own checks (scan shift, reset X, latency, clock
-report, power ratios, SLVT share). It took 6 h 4 min on six threads in
-r07, 4 h 9 min of them in detailed routing with a second run sharing the
-machine. `make eco` runs the
+report, power ratios, SLVT share). It took 3 h 24 min on twelve threads
+in r10, 1 h 50 min of them in detailed routing, with nothing else running. `make eco` runs the
 VT-swap ECO on the routed database, and `make images` draws the routed
 layout and the global-route congestion map.
 

@@ -201,8 +201,14 @@ bench-check:
 	signoff run signoff/vqe.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
 	  --out build/signoff/ci_function
 
-test: model-test bench-check xcheck latency-check
+# The function checks and the flow through placement share no files, so
+# .ci/run runs them side by side (make -j2 --output-sync=target), each on
+# half of the machine's threads.
+.PHONY: test ci-flow
+ci-flow:
 	bash scripts/ci_flow.sh
+
+test: model-test bench-check xcheck latency-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Housekeeping

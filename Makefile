@@ -25,7 +25,9 @@ STAMPS  := $(BUILD)/stamps/$(VARIANT)
 DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
             N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS's do- goals of one call have no order between them, so its make runs
+# serially (-j1) even when this one runs with several jobs.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
          FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
          'RTL_FILES=$(RTL)' 'DONT_USE_CELLS=$(DONT_USE)'

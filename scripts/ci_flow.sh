@@ -77,7 +77,7 @@ fi
 # Queries on the placed database
 # ----------------------------------------------------------------------------
 checks_log=build/flow/ci_flow_checks.log
-make --no-print-directory -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
+make --no-print-directory -j1 -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/build/flow" FLOW_VARIANT="$VARIANT" \
   RUN_SCRIPT="$PWD/scripts/flow_checks.tcl" RUN_LOG_NAME_STEM=flow_checks \
   CHECK_ODB="$PWD/$RESULTS/3_place.odb" CHECK_REPORT="$PWD/$REPORTS/flow_checks.rpt" \

@@ -91,8 +91,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 reference model's self-test, the function checks of the sign-off command
 (lock, design, bench, mutants, coverage), the four-state reset simulation,
 and the flow through placement with its constraint checks, the early sign-off
-run and the floorplan check. Through `.ci/run` with an empty HOME it passed
-on a clean checkout of 1c5401b in 24 minutes (8 threads).
+run and the floorplan check. `.ci/run` runs the function checks and the flow
+side by side (`make -j2`, half of the machine's threads each). Through
+`.ci/run` with an empty HOME it passed on a clean checkout of f63fa68 in
+17 min 22 s (fifteen threads, two jobs of seven).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make views` (hand-off views in build/views: GDS, LEF,

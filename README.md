@@ -49,7 +49,10 @@ Signed off: `make signoff` from a clean checkout of c1fae5c (run r10)
 reached GDS and ended with SIGNOFF PASS vqe: 29 checks passed, record
 among them against the figures in `runs/signoff.csv`, and five not
 applicable (frozen, antenna, rebuilt, levels, faults). `signoff/pending` is
-empty. The project's own checks passed in the same run.
+empty. The project's own checks passed in the same run. The commits after
+c1fae5c change the run records, this README and the way CI runs its jobs
+(the flow's calls of the ORFS make now pass -j1, as they ran before); no
+stage input changed.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan

@@ -83,10 +83,9 @@ followed, each with a reason from a report or a failing check: the idle
 clock gates of e47f13e (idle power 15.7% of full load in r04's power report,
 limit 15%) and db04986 (each gated half of the row table with its own
 registers; the latency check's lint stopped on the shared array). The RTL
-of db04986 is the frozen RTL: 39,180 synthesized cells, 7,285 um2 (r07;
-7,278 um2 in r10) of
-standard cells and 5,698 um2 of macros, die 183.3 by 122.9 um (core 181.1
-by 120.7 um) at 54% utilization and 1.5:1. An RTL change after freeze needs
+of db04986 is the frozen RTL: 39,180 synthesized cells, 7,285 um2 of
+standard cells in r07 and 7,278 um2 in r10, 5,698 um2 of macros, die 183.3
+by 122.9 um (core 181.1 by 120.7 um) at 54% utilization and 1.5:1. An RTL change after freeze needs
 a reason from a report, a review or a failing test, and coverage runs in CI.
 
 ## Building and testing

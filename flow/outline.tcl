@@ -49,6 +49,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze. VQE_CORE_SIZE gives it, and the
+# estimate above is kept for the report below: a netlist that grew would
+# show as a higher utilization in the same outline.
+if {[info exists ::env(VQE_CORE_SIZE)] && $::env(VQE_CORE_SIZE) ne ""} {
+  puts [format "outline.tcl: estimate %.3f x %.3f um at %d%%" $core_width $core_height \
+          $::env(VQE_UTILIZATION)]
+  lassign $::env(VQE_CORE_SIZE) core_width core_height
+  foreach {value pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+      error "outline.tcl: VQE_CORE_SIZE $value is off the $pitch um grid"
+    }
+  }
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -104,3 +104,11 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_sustained_pct"
 min    = 75.0
+
+# ------------------------------------------------------------------
+# Outline fixed at RTL freeze by the row pitch: die 183.3 by 122.9 um,
+# 1.5:1 at 54% starting utilization
+# ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 22520.0

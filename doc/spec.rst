@@ -339,6 +339,43 @@ of ``clk_cfg`` at the register file to that of ``clk_core`` within 30 ps, so
 hold on these paths needs no long buffer chains. Uncertainty is 30 ps for
 setup and 10 ps for hold in both modes, with 5% OCV derates on cells and nets.
 
+Both clocks are ideal at the block's pins, so the top's trees decide how
+their edges meet there. ``clk_cfg`` passes the top's divider and a tree of
+its own, and the top balances that tree against the ``clk_core`` tree with
+the divider counted in its latency. What remains at a tile's two pins is the
+skew between the two trees, which chip integration must hold inside the
+window in the following table.
+
+==============================================  ==============  =============
+Clock pin condition                             Minimum         Maximum
+==============================================  ==============  =============
+``clk_cfg`` edge against ``clk_core`` edge      -30 ps (leads)  +30 ps (lags)
+Edge rate at ``clk_core`` and ``clk_cfg``       0 ps (ideal)    60 ps
+==============================================  ==============  =============
+
+The window is derived as follows. A lag of ``clk_cfg`` takes its size off
+the hold margin of every path from ``clk_core`` to ``clk_cfg`` (the counter
+and status reads of the register file) and a lead takes it off the paths
+back (CTRL into the core), while setup on the same paths loses it in the
+other direction. The paths between the clocks are few and their setup
+margin is close to a whole ``clk_core`` cycle, so only hold costs area, in
+buffers on those paths. A window of 30 ps gives the top the same skew
+budget between its two trees as the block allows itself between its own
+at the register file, and a narrower one would bind the top's tree builder
+more tightly than the block's. The edge rate spans an
+ideal edge, which the block's timing models assume, to 60 ps, the kit's
+clock pin slew limit that the top's tree meets at its sinks. A sharp edge
+reaches the block's registers earlier than a slow one (15 ps on
+``clk_core`` at FF between a BUFx2 edge and an ideal one in r10), so each
+clock can arrive with either edge.
+
+The constraints time both ends of the window in both modes. The window is
+added to the setup and the hold uncertainty of the paths between the two
+clocks in each direction, and each clock pin takes the 60 ps edge on the
+late side of a path and the ideal edge on the early side. The port budgets
+count from the clock that each port receives, so the window does not enter
+them.
+
 6.2 Resets
 ----------
 

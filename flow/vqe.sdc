@@ -30,6 +30,33 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock window at the pins
+# ----------------------------------------------------------------------------
+# The two clocks meet at the block's pins from the top's trees, and clk_cfg
+# passes the top's divider first, so its edge at the pin leads or lags that
+# of clk_core by the top's skew between the two pins. The specification's
+# clocking section bounds that offset to 30 ps either way. A lead or a lag of
+# clk_cfg tightens the setup check of paths from one clock to the other in
+# one direction and the hold check in the other, so both ends are covered by
+# adding the window to the uncertainty of paths between the clocks, in both
+# directions and both modes. Paths within one clock and the port budgets,
+# which count from the clock that each port receives, keep their own values.
+set clock_window 30
+foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+  set_clock_uncertainty -from $from -to $to -setup [expr {30 + $clock_window}]
+  set_clock_uncertainty -from $from -to $to -hold  [expr {10 + $clock_window}]
+}
+
+# Each clock pin receives an edge from a leaf of the top's tree: at most
+# 60 ps, the kit's clock pin slew limit that the top's tree meets at its
+# sinks, and at least an ideal edge, which is what the timing models assume.
+# The late end of every path sees the slow edge and the early end the sharp
+# one, so a path between the clocks is timed with one edge of each kind.
+set clock_ports [get_ports {clk_core clk_cfg}]
+set_input_transition -max 60 $clock_ports
+set_input_transition -min 0  $clock_ports
+
+# ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
@@ -45,6 +72,11 @@ if {$mode eq "func"} {
   # live, which lets repair buffer its 7,500 loads for slew and capacitance,
   # without a hold buffer on every scan enable pin.
   set_false_path -from [get_ports scan_en]
+  # Repair keeps every net to 32 loads. In r10 a placement buffer drove 98
+  # mux inputs over a long net, whose far end read 0.317 ns of slew at FF
+  # after extraction (limit 0.32), although the repair after global routing
+  # keeps a 20% slew margin.
+  set_max_fanout 32 [current_design]
 } else {
   # Shift mode selects the scan inputs of every scan flop.
   set_case_analysis 1 [get_ports scan_en]
@@ -68,7 +100,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The clock ports take the edge rates above instead of a driving cell.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -1,8 +1,158 @@
 # ============================================================================
 # clock_balance.tcl
-# Delay on the clk_cfg root to match clk_core
+# Port register and clk_cfg clock balance
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers on
+# port paths, and sign-off holds each of them within 50 ps of that mean. The
+# tree builder balances its branches before the leaves and nodes are moved
+# and split above, so some branches end early: in r11 the second ring stage
+# read 67.5 ps before the mean at the slow corner on the placement estimate,
+# and the ring_in paths to the first stage's clock gate enables missed setup
+# by 31.5 ps, since those gates were clocked early as well. The earliest
+# group of port registers gets a buffer in front of it, one at a time, until
+# every group is within VQE_PORT_SKEW_PS of the mean. A group is every
+# register behind one clock gate, so that the gate moves with its registers,
+# or else one leaf of the free tree. A group is passed over when the buffer
+# would push one of its registers that far past the mean.
+proc vqe_port_register_pins {} {
+  set skip {clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode}
+  set cells {}
+  foreach port [all_inputs] {
+    if {[get_name $port] in $skip} {
+      continue
+    }
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  set pins {}
+  dict for {name cell} $cells {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "clk_core"} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "clock_balance.tcl: no port register on clk_core"
+  }
+  return $pins
+}
+
+# The clock pin that a group's buffer goes in front of: the clock gate above
+# the register's leaf, or the leaf buffer's input on the free tree.
+proc vqe_group_pin {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set leaf [get_cells -of_objects $driver]
+  set cell $leaf
+  while {1} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      return ""
+    }
+    set above [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $above] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $above]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+  }
+  return [get_pins -of_objects $leaf -filter "direction == input"]
+}
+
+# {group pin {earliest latest}} and the mean, at the slow corner
+proc vqe_port_register_groups {pins} {
+  set total 0.0
+  set groups {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set group [vqe_group_pin $pin]
+    if {$group eq ""} {
+      continue
+    }
+    set name [get_full_name $group]
+    set ::vqe_group_pins($name) $group
+    if {[dict exists $groups $name]} {
+      lassign [dict get $groups $name] early late
+      dict set groups $name [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    } else {
+      dict set groups $name [list $arrival $arrival]
+    }
+  }
+  return [list $groups [expr {$total / [llength $pins]}]]
+}
+
+set port_pins  [vqe_port_register_pins]
+set port_limit $::env(VQE_PORT_SKEW_PS)
+set delayed    0
+set passed     {}
+while {$delayed < 40} {
+  lassign [vqe_port_register_groups $port_pins] groups mean
+  set earliest ""
+  dict for {name times} $groups {
+    lassign $times early late
+    if {$name ni $passed && ($earliest eq "" || $early < $earliest_time)} {
+      set earliest $name
+      set earliest_time $early
+      set earliest_late $late
+    }
+  }
+  if {$earliest eq "" || $earliest_time >= $mean - $port_limit} {
+    break
+  }
+
+  # A BUFx4 in front of a group adds about 20 ps at the slow corner.
+  if {$earliest_late + 20.0 > $mean + $port_limit} {
+    puts "clock_balance.tcl: group at $earliest passed over"
+    lappend passed $earliest
+    continue
+  }
+  puts [format "clock_balance.tcl: group at %s, %+.1f to %+.1f ps from the mean, delayed" \
+          $earliest [expr {$earliest_time - $mean}] [expr {$earliest_late - $mean}]]
+  set pin $::vqe_group_pins($earliest)
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clkbuf_port_delay -net_name clknet_port_delay
+  estimate_parasitics -placement
+  incr delayed
+}
+lassign [vqe_port_register_groups $port_pins] groups mean
+set spread {}
+dict for {name times} $groups {
+  lappend spread [expr {[lindex $times 0] - $mean}] [expr {[lindex $times 1] - $mean}]
+}
+puts [format "clock_balance.tcl: %d groups of port registers delayed, port registers %+.1f to %+.1f ps from the mean" \
+        $delayed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# ----------------------------------------------------------------------------
+# Register file
+# ----------------------------------------------------------------------------
 # The register file is clocked by both clocks. clk_cfg has a small tree, so
 # buffers go on its root until its insertion delay at the register file meets
 # that of clk_core there. Both corners are loaded, so the slow figure is the

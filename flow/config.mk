@@ -59,10 +59,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline comes from the measured area in the floorplan hook.
+# The outline was first computed from the measured area in the floorplan
+# hook, and is now fixed.
 export VQE_UTILIZATION  = 54
 export VQE_ASPECT       = 1.5
 export VQE_CORE_MARGIN  = 1.08
+# The outline fixed at RTL freeze, as the utilization above gave it in r10:
+# 3,354 sites by 447 rows, die 183.276 by 122.850 um.
+export VQE_CORE_SIZE    = 181.116 120.690
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
@@ -99,6 +103,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 export VQE_CLOCK_MATCH_PS     = 30
+export VQE_PORT_SKEW_PS       = 25
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -110,6 +115,12 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# Setup slack in ps that the threshold-voltage swaps after routing aim for
+export VQE_ECO_SETUP_MARGIN = 10
 
 # ----------------------------------------------------------------------------
 # Finishing

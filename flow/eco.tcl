@@ -114,10 +114,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-for {set pass 1} {$pass <= 8 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+# Swaps go on until the flow's own reading has VQE_ECO_SETUP_MARGIN ps of
+# setup slack. In r10 the flow read +2.1 ps after its swaps where sign-off,
+# with its own extraction, read +10.7 ps on the same paths.
+set margin [expr {$::env(VQE_ECO_SETUP_MARGIN) * 1e-12}]
+for {set pass 1} {$pass <= 8 && [sta::worst_slack_cmd max] < $margin} {incr pass} {
   set swapped_now 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
-                      -endpoint_path_count 4 -slack_max 0] {
+                      -endpoint_path_count 4 -slack_max [expr {$margin * 1e12}]] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {

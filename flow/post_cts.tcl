@@ -57,11 +57,11 @@ proc vqe_net_centre {net} {
 # 98 ps), the buffer is split in two: a copy of it, driven from the same net,
 # takes the farther group, so that both groups keep the same number of
 # stages. Where a net drives both tree buffers and flops, flops more than
-# 20 um from the driver get a buffer of their own beside them.
+# a buffer of their own beside them.
 proc vqe_clock_tree_cell {inst} {
   set name [$inst getName]
   return [expr {[string match clkbuf_* $name] || [string match clkload* $name] \
-                || [string match clkinv_* $name]}]
+                || [string match clkinv_* $name] || [string match delaybuf_* $name]}]
 }
 
 proc vqe_inst_centre {inst} {
@@ -197,15 +197,15 @@ proc vqe_place_leaf_buffers {} {
         incr moved
       }
     } else {
-      set far {}
-      foreach iterm $sinks {
-        lassign [vqe_inst_centre [$iterm getInst]] sx sy
-        if {abs($sx - $dx) + abs($sy - $dy) > 20.0 * $dbu} {
-          lappend far $iterm
+      # A register on a net that also drives tree buffers shares the slow
+      # edge of a long branch: in r10 one such flop, 5 um from a BUFx8
+      # driving ten leaves over 70 um, read 58.3 ps of clock slew at TT
+      # (limit 60), against 26 ps at every other clock pin. Every such sink
+      # therefore gets a buffer beside it, one for each group of sinks.
+      foreach group [vqe_sink_groups $sinks] {
+        if {[llength $group]} {
+          lappend far_loads $group
         }
-      }
-      if {[llength $far]} {
-        lappend far_loads $far
       }
     }
   }
@@ -221,10 +221,99 @@ proc vqe_place_leaf_buffers {} {
     insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
       -buffer_name clkbuf_near -net_name clknet_near
   }
-  puts "post_cts.tcl: $moved leaf buffers moved to their sinks, $split split in two, [llength $far_loads] groups of far sinks given a buffer"
+  puts "post_cts.tcl: $moved leaf buffers moved to their sinks, $split split in two, [llength $far_loads] groups of sinks on tree nodes given a buffer"
+}
+
+# ----------------------------------------------------------------------------
+# Far branches of tree nodes
+# ----------------------------------------------------------------------------
+# Once the leaves sit at their sinks, a tree node that the tree builder put
+# at a branch point can drive leaves 100 um apart. In r10 the node
+# clkbuf_2_0_0 (one BUFx8 with 16 leaves and 61 fF) reached the leaf of the
+# result port registers 104 um away, which arrived 79 ps after its input
+# against about 35 ps for the near leaves, and those registers were the
+# farthest port registers from the mean clock arrival (43.7 ps at SS against
+# the 50 ps limit). A node whose loads lie more than 40 um from it is split
+# like a leaf: a copy of it, driven from the same net, goes to the centre of
+# the farther group of its loads, so that the long stretch moves to the
+# lighter net above, and every branch keeps its number of stages.
+proc vqe_split_tree_nodes {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set split 0
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend nodes $inst
+    }
+  }
+  foreach inst $nodes {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkload* [$load getName]]} {
+        continue
+      } elseif {[vqe_clock_tree_cell $load]} {
+        lappend loads $iterm
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks || [llength $loads] < 3} {
+      continue
+    }
+    lassign [vqe_inst_centre $inst] dx dy
+    set reach 0.0
+    foreach iterm $loads {
+      lassign [vqe_inst_centre [$iterm getInst]] lx ly
+      set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    if {$reach <= 40.0 * $dbu} {
+      continue
+    }
+    lassign [vqe_sink_groups $loads] first second
+    if {![llength $second]} {
+      continue
+    }
+    lassign [vqe_group_centre $first] x0 y0
+    lassign [vqe_group_centre $second] x1 y1
+    if {abs($x0 - $dx) + abs($y0 - $dy) > abs($x1 - $dx) + abs($y1 - $dy)} {
+      set far $first
+      set fx $x0
+      set fy $y0
+    } else {
+      set far $second
+      set fx $x1
+      set fy $y1
+    }
+    set pins {}
+    foreach iterm $far {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set copy [get_full_name [insert_buffer -load_pins $pins -buffer_cell [[$inst getMaster] getName] \
+      -location [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]] \
+      -buffer_name clkbuf_branch -net_name clknet_branch]]
+    disconnect_pin [$net getName] $copy/A
+    connect_pin [[[$inst findITerm A] getNet] getName] $copy/A
+    [[[$block findInst $copy] findITerm Y] getNet] setSigType CLOCK
+    incr split
+    puts [format "post_cts.tcl: %s reached %.1f um, %d of %d loads moved to %s" [$inst getName] \
+      [expr {$reach / $dbu}] [llength $far] [llength $loads] $copy]
+  }
+  puts "post_cts.tcl: $split tree nodes split in two"
 }
 
 vqe_place_leaf_buffers
+vqe_split_tree_nodes
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -293,7 +382,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# clk_cfg against clk_core
+# Port registers and clk_cfg against clk_core
 # ----------------------------------------------------------------------------
 source $::env(VQE_FLOW_DIR)/clock_balance.tcl
 

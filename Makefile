@@ -185,8 +185,14 @@ signoff: gds views
 	$(MAKE) --no-print-directory -k own-checks VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
+# The release bars on the same build: every check and the planted faults
+# that --release adds, with nothing open.
+.PHONY: release
+release: gds views
+	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --release --out build/signoff/$(VARIANT)
+
 .PHONY: own-checks clock-report scan-check-final
-own-checks: xcheck latency-check scan-check-final clock-report power-ratio slvt-share
+own-checks: xcheck latency-check scan-check-final clock-report power-ratio slvt-share views-check
 
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final \

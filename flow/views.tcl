@@ -33,6 +33,24 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------------------
 if {$::env(VIEWS_STEP) eq "common"} {
   write_abstract_lef -bloat_occupied_layers $views/vqe.lef
+
+  # M9 carries only the supply pins, and the obstruction written over the
+  # whole layer would hide them from the top's grid, so it is taken out.
+  # M8 keeps its obstruction over the block's own straps.
+  set file [open $views/vqe.lef]
+  set lef [read $file]
+  close $file
+  set obs [string first "  OBS\n" $lef]
+  if {$obs < 0} {
+    error "views.tcl: no OBS section in vqe.lef"
+  }
+  set tail [string range $lef $obs end]
+  if {![regsub {\n    LAYER M9 ;\n( +RECT [^\n]*\n)+} $tail "\n" tail]} {
+    error "views.tcl: no M9 obstruction in vqe.lef"
+  }
+  set file [open $views/vqe.lef w]
+  puts -nonewline $file "[string range $lef 0 [expr {$obs - 1}]]$tail"
+  close $file
   exit
 }
 

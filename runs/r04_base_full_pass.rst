@@ -118,8 +118,9 @@ Power ratios        Idle 23.1% (fail, target 15%), partial 33.0% (pass,
 
 The power figures are cell power at SS from the sign-off power check on the
 three bench runs: 18.11 mW for the workload, 4.19 mW idle and 5.98 mW at
-partial load. The SRAM power is taken from the specification's figures, so
-these are estimates. Of the idle cell power, 2.0 mW is leakage and 2.2 mW is
+partial load. They leave out the SRAMs, whose power comes from their
+typical-only Liberty views plus the specification's 3 or 5 mW per macro
+that the sign-off command adds, so the totals are estimates. Of the idle cell power, 2.0 mW is leakage and 2.2 mW is
 clock power.
 
 The mutation check passed (29 of 30 and 19 of 20) with two survivors. Mutant

@@ -98,8 +98,9 @@ shift   hold   +19.6   +19.3   +9.0
 ======  =====  ======  ======  ======
 
 Other figures of the run: IR drop 1.69% (limit 2%), total power 84.55 mW on
-the workload window (62.57 mW of it the SRAMs at the specification's
-figures, 1.82 mW leakage, 5.15 mW clock), clock skew 104.6 ps, port skew
+the workload window (62.57 mW of it the SRAMs, of which 34 mW is the
+specification's 3 or 5 mW per macro that the sign-off command adds to the
+macros' Liberty power, 1.82 mW leakage, 5.15 mW clock), clock skew 104.6 ps, port skew
 48.1 ps, coverage 99.86% of lines and 99.62% of branches, mutants 30 of 30
 and 19 of 20.
 

@@ -55,8 +55,9 @@ shift FF            +751.5 ps (0)          +9.0 ps
 
 Other figures: 49,106 placed standard cells, 7,285.5 um2 of standard cells
 and 5,698.2 um2 of macros, 59.8% of the core, die 183.276 by 122.85 um;
-workload power 84.55 mW (62.57 mW SRAM at the specification's figures,
-leakage 1.82 mW, clock 5.15 mW); 32,902 timed endpoints.
+workload power 84.55 mW (62.57 mW SRAM, of which 34 mW is the
+specification's 3 or 5 mW per macro that the sign-off command adds to the
+macros' Liberty power, leakage 1.82 mW, clock 5.15 mW); 32,902 timed endpoints.
 
 3. Own checks
 =============

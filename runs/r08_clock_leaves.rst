@@ -101,8 +101,9 @@ shift FF            +751.9 ps (0)          +8.8 ps
 ==================  =====================  =====================
 
 Routing 0 violations, DRC 0 markers, LVS passed, IR drop 1.69% (10.64 mV),
-workload power 84.61 mW (62.57 mW SRAM at the specification's figures,
-leakage 1.82 mW, clock 5.33 mW against r07's 5.15). Worst paths in
+workload power 84.61 mW (62.57 mW SRAM, of which 34 mW is the
+specification's 3 or 5 mW per macro that the sign-off command adds to the
+macros' Liberty power, leakage 1.82 mW, clock 5.33 mW against r07's 5.15). Worst paths in
 ``r08_worst_paths.txt``; pictures ``r08_routed.png`` and
 ``r08_congestion.png``.
 

@@ -64,8 +64,13 @@ Routing and DRC                 0 router violations, 0 shorts, 0 of
                                 49,683 nets open; 0 DRC markers (258
                                 rules); LVS passed
 Static IR drop                  1.69% (10.64 mV) on VDD, 1.68% on VSS
-Power, workload                 84.61 mW (62.57 mW SRAM at the
-                                specification's figures, leakage 1.82 mW,
+Power, workload                 84.61 mW (62.57 mW SRAM, that is
+                                28.57 mW of the macros' typical
+                                Liberty power and 34.00 mW that
+                                the sign-off command adds at the
+                                specification's 3 mW per
+                                fakeram7_128x64 and 5 mW per
+                                fakeram_256x128; leakage 1.82 mW,
                                 clock 5.33 mW)
 Clock slew at TT                58.3 ps against 60, 0 of 7,516 pins over
 Worst slew                      0.315 / 0.307 / 0.317 ns at SS / TT / FF,

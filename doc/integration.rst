@@ -1,0 +1,474 @@
+==================================
+Armavir-VQE integration datasheet
+==================================
+
+1. Block
+========
+
+Armavir-VQE (level ``vqe``) is hardened as one flat block on ASAP7, and chip
+integration places 256 copies of it in rows of tiles. The block is handed
+off as the routed GDS (``vqe.gds``), the abstract (``vqe.lef``), the final
+netlist (``vqe.v``), and for the SS and FF corners the Liberty timing model,
+the SPEF and the SDC. This document gives what the top needs to place,
+connect, clock, reset, time, test and supply the block from those views.
+Function, registers and stream protocols are those of the Armavir-VQE
+interface datasheet.
+
+Every figure comes from run r10, the signed-off run of the frozen RTL. The
+layout, pin, clock and scan figures are printed by
+``scripts/integration_figures.tcl`` on r10's routed database and extracted
+parasitics, one corner a session, as follows.
+
+::
+
+    INTEGRATION_ODB=<build>/flow/results/asap7/vqe/base/6_final.odb \
+    INTEGRATION_CORNER=SS INTEGRATION_SPEF=<signoff>/base/parasitics/SS.spef \
+      openroad -no_splash -no_init -threads 2 -exit scripts/integration_figures.tcl
+
+The timing, power and IR drop figures are those of r10's sign-off report.
+The release run replaces every figure, measured again in the same way.
+
+2. Outline and abutment
+=======================
+
+2.1 Outline
+-----------
+
+The die is 183.276 by 122.850 um and the core 181.116 by 120.690 um, with a
+margin of 1.080 um on every side (r10). The block is built on the kit's rows
+of 0.270 um and sites of 0.054 um, and the core holds 447 rows of 3,354
+sites. The die is exactly 3,394 sites by 455 rows, so abutted tiles keep the
+site and row grid of the top.
+
+2.2 Supply pins
+---------------
+
+The supply pins are vertical straps on M9, the top layer of the block's
+grid, as given in the following table (r10). Distances are from the die
+edges.
+
+====  =====  ======  ========  ========  ===================  ===========  ===========
+Net   Layer  Straps  Width     Pitch     First strap from     Last strap   South and
+                     (um)      (um)      west edge (centre)   to east      north gap
+====  =====  ======  ========  ========  ===================  ===========  ===========
+VSS   M9     9       1.600     21.600    4.280 (5.080)        4.596        1.071
+VDD   M9     9       1.600     21.600    6.280 (7.080)        2.596        1.071
+====  =====  ======  ========  ========  ===================  ===========  ===========
+
+Each VSS strap is paired with the VDD strap 0.400 um east of it, and the
+straps stop 1.071 um short of the south and north edges. Tiles at the same
+x share their strap positions, so the top's straps can run north to south
+over a column of tiles and the channels between them. A tile is 8.485 strap
+pitches wide, so the pattern moves by 10.476 um from one tile to the next in
+a row. The top's straps must therefore follow each tile's own positions
+rather than one 21.6 um grid across the row.
+
+2.3 Routing layers
+------------------
+
+Signals are routed on M2 to M7, clocks on M4 and above, and M8 and M9 carry
+only the supply grid. The routed signal wire and the supply shapes on each
+layer are given in the following table (r10).
+
+=====  ================  =============
+Layer  Signal wire (um)  Supply shapes
+=====  ================  =============
+M1     0                 1,130
+M2     78,094.0          1,130
+M3     98,951.7          9,888
+M4     89,495.8          0
+M5     26,407.5          260
+M6     69,485.6          46
+M7     2,801.7           34
+M8     0                 12
+M9     0                 18
+=====  ================  =============
+
+M1 holds the cell rails and the cell pins only. The abstract obstructs every
+layer from M1 to M9 over the whole outline, because it is written with each
+occupied layer blocked entirely. The top can therefore route nothing over
+the block, although M8 between the block's straps carries no block wiring.
+Top-level wires run in the channels between rows of tiles, and the ring
+needs none (section 3.2).
+
+2.4 Edges
+---------
+
+The nearest cells, macros and supply shapes to each die edge are given in
+the following table, in um (r10). Pin shapes reach 0.240 um into the die
+from the edge.
+
+=============  =======  =======  =======  =======
+Nearest        West     South    East     North
+=============  =======  =======  =======  =======
+Standard cell  1.080    1.080    1.080    1.080
+Macro          2.000    14.832   2.000    20.034
+Supply shape   1.080    1.057    1.080    1.057
+=============  =======  =======  =======  =======
+
+3. Pins
+=======
+
+3.1 Pins by edge
+----------------
+
+The signal pins are placed by interface as given in the following table
+(r10). Positions are pin centres along the edge, counted from the west end
+of the north and south edges and from the south end of the west and east
+edges.
+
+==============  =====  ====  ======  ===========  ============================
+Interface       Edge   Pins  Layer   From to      Order along the edge
+                                     (um)
+==============  =====  ====  ======  ===========  ============================
+``idx_*``       north  67    M5      75.660 to    ``idx_tdata[0]`` to
+                                     86.316       ``idx_tvalid``
+``ld_*``        north  131   M5      86.460 to    ``ld_tdata[0]`` to
+                                     107.484      ``ld_tvalid``
+``res_*``       south  67    M5      78.348 to    ``res_tdata[0]`` to
+                                     88.860       ``res_tvalid``
+Test, clocks    south  6     M5      89.004 to    ``scan_en``, ``test_mode``,
+and resets                           89.724       ``clk_core``, ``rst_core_n``,
+                                                  ``clk_cfg``, ``rst_cfg_n``
+``cfg_*``       south  98    M5      89.868 to    ``cfg_araddr[0]`` to
+                                     105.276      ``cfg_wvalid``
+``scan_in``,    south  16    M7      13.072 to    By chain (section 7)
+``scan_out``                         170.256
+``ring_in_*``   west   272   M4, M6  104.892 to   ``ring_in_data[0]`` to
+                                     120.732      ``ring_in_side[15]``
+``ring_out_*``  east   272   M4, M6  104.892 to   ``ring_out_data[0]`` to
+                                     120.732      ``ring_out_side[15]``
+==============  =====  ====  ======  ===========  ============================
+
+Within ``idx_*``, ``ld_*``, ``res_*``, ``cfg_*`` and the ring the pins follow
+their names in dictionary order, with bit 0 of each bus first. The smallest
+pitch on one layer is 0.144 um on M5 and 0.096 um in the ring, and the pins
+keep clear of the supply straps. A pin shape is 0.024 um wide on M4 and M5
+and 0.032 um wide on M6 and M7.
+
+3.2 Ring alignment
+------------------
+
+Bit i of ``ring_in_data`` and ``ring_in_side`` on the west edge sits at the
+same height and on the same layer as bit i of ``ring_out_data`` and
+``ring_out_side`` on the east edge. Over the 272 bits of r10 the worst
+difference in height is 0.000 um, and no bit changes layer. In a row of
+tiles the ``ring_out`` pin of a tile therefore meets the ``ring_in`` pin of
+its east neighbour at the common edge, and the two 0.240 um shapes form one
+wire with no routing between the tiles. The top drives ``ring_in`` of the
+westmost tile and takes ``ring_out`` of the eastmost. The measuring script
+fails when any bit differs in height or layer.
+
+4. Clocks
+=========
+
+4.1 Clock pins
+--------------
+
+``clk_cfg`` is ``clk_core`` divided by two at the top's divider, with its
+rising edges aligned with alternate rising edges of ``clk_core``. The
+periods are 1.0 and 2.0 ns in function and 10 and 20 ns in scan shift. The
+top's trees must deliver the two edges at each tile's pins within the window
+of the Armavir-VQE specification, section 6.1, which is repeated in the
+following table.
+
+==============================================  ==============  =============
+Clock pin condition                             Minimum         Maximum
+==============================================  ==============  =============
+``clk_cfg`` edge against ``clk_core`` edge      -30 ps (leads)  +30 ps (lags)
+Edge rate at ``clk_core`` and ``clk_cfg``       0 ps (ideal)    60 ps
+==============================================  ==============  =============
+
+The clock pins load the top's leaves with 11.48 fF on ``clk_core`` and
+0.80 fF on ``clk_cfg`` at SS, and 11.94 and 0.88 fF at FF (r10 models). The
+same leaf cell therefore reaches the two pins with different delays, which
+counts against the window.
+
+4.2 Insertion delay
+-------------------
+
+The insertion delay from each clock pin to the registers and to the SRAM
+clock pins is given in the following table, in ps (r10). The register file
+rows are the ``u_csr`` registers of each clock. The delay of a pin is
+midway between its early and its late arrival, which carry the 5% OCV
+derates, an ideal edge at the clock pin on the early side and a 60 ps edge
+on the late side.
+
+==========  =============  ======  =====  =====  =====  =====
+Clock       Sinks          Corner  Count  Min    Mean   Max
+==========  =============  ======  =====  =====  =====  =====
+clk_core    Registers      SS      7,452  251.6  306.1  351.4
+clk_core    Registers      FF      7,452  152.8  183.7  224.8
+clk_core    Register file  SS      192    251.6  314.3  328.3
+clk_core    Register file  FF      192    153.9  192.3  201.5
+clk_core    SRAMs          SS      10     349.0  361.3  386.6
+clk_core    SRAMs          FF      10     206.1  217.8  247.6
+clk_cfg     Registers      SS      64     377.4  381.3  385.4
+clk_cfg     Registers      FF      64     222.0  223.0  224.3
+clk_cfg     Register file  SS      62     377.4  381.4  385.4
+clk_cfg     Register file  FF      62     222.0  223.0  224.3
+==========  =============  ======  =====  =====  =====  =====
+
+The mean at the registers is the latency that the top's tree must allow for,
+and every port budget counts from it (section 6.1). The ``clk_core`` tree
+has 1,211 buffers and inverters, 189 clock gates, 573 dummy loads and 11
+levels. The ``clk_cfg`` tree has 25 buffers and inverters, one clock gate,
+five dummy loads and 15 levels, ten of them a chain of BUFx4 cells that
+matches it to ``clk_core`` at the register file.
+
+Sign-off of r10 drove each clock pin from a BUFx2_ASAP7_75t_R, whose own
+delay into the pin load is part of its figures. Its mean arrivals are 351.9
+ps on ``clk_core`` and 378.7 ps on ``clk_cfg`` at SS, and 198.8 and 220.0 ps
+at FF, which put ``clk_core`` 45.8 ps later at SS and 15.1 ps later at FF
+than the figures above.
+
+4.3 Clock gating in idle
+------------------------
+
+Every register group of 16 to 64 flops that loads on a condition sits
+behind one of the kit's ICGx1_ASAP7_75t_R gates, enabled exactly by its load
+condition and by the reset where the group holds reset state. The ring's
+register groups are gated by a change of their input. In idle, with both clocks
+running and the streams and the ring quiet, every gated group is closed, and
+only the tree up to the gates, the small ungated control groups and leakage
+draw power. The idle figure of section 8 is measured in this state.
+``test_mode`` opens every gate. The gating is that of the Armavir-VQE
+specification, sections 2.10, 7 and 12.
+
+5. Resets
+=========
+
+Each reset input passes a two-register synchronizer in its own domain, for
+assertion and release alike, so a domain's clock must run while its reset is
+applied. The timing of each reset is given in the following table.
+
+==============  ========  ===============  ==================================
+Reset           Domain    Minimum low      Domain in reset
+==============  ========  ===============  ==================================
+``rst_core_n``  clk_core  4 cycles (4 ns)  From the second rising edge after
+                                           the input falls to the second
+                                           rising edge after it rises
+``rst_cfg_n``   clk_cfg   4 cycles (8 ns)  As for ``rst_core_n``, on
+                                           ``clk_cfg``
+==============  ========  ===============  ==================================
+
+While a domain is in reset, none of its handshake outputs is high, so no
+transfer is taken or offered. The first cycle in which each port takes a
+transfer is given in the following table.
+
+=================  ========  =================================================
+Port               Domain    First transfer
+=================  ========  =================================================
+Index stream       clk_core  First cycle after reset ends, and the beat starts
+                             a new row
+Load stream        clk_core  First cycle after reset ends, and the beat starts
+                             a new transfer
+Result stream      clk_core  ``res_tvalid`` rises only for rows taken after
+                             the reset
+AXI4-Lite          clk_cfg   First cycle after reset ends, on AW, W and AR
+Ring               none      No reset, every bit passes throughout, and the
+                             contents are undefined after power-up until two
+                             cycles of input have passed
+=================  ========  =================================================
+
+Either reset may be applied alone, so the top needs no order between them.
+A core reset alone empties every FIFO and pipeline, drops rows and loads in
+flight, and clears the counters and the row number. The register file keeps
+its contents and answers accesses throughout, and the codebook and
+activation buffers keep theirs, apart from words that an interrupted load
+had written. A source that was cut off in the middle of a row or a load must
+send it again from its first beat. A register reset alone returns CTRL to
+0x0000000F and drops an AXI4-Lite transaction in progress with no response,
+so the top's master must abandon that transaction. The streams continue,
+and a row or load that starts during the register reset uses the reset
+values of LANE_ENABLE and LOAD_SELECT. With ``test_mode`` high both
+synchronized resets are held inactive. The full rules are those of the
+Armavir-VQE interface datasheet, section 9, and the Armavir-VQE
+specification, section 6.2.
+
+6. Port timing
+==============
+
+6.1 Budgets
+-----------
+
+The port budgets of the constraints are given in the following table. Each
+is the external delay allowed at the pin, counted from the mean clock
+arrival at the block's registers, with 0 as the minimum. Every data input is
+driven by a BUFx2_ASAP7_75t_R and every output carries 5 fF.
+
+============================  ========  ==================================
+Ports                         Clock     Input and output delay (ps)
+============================  ========  ==================================
+``idx_*``                     clk_core  450
+``ld_*``                      clk_core  400
+``res_*``                     clk_core  400
+``ring_*``                    clk_core  550
+``cfg_*``                     clk_cfg   800
+``scan_*``, ``test_mode``     clk_core  500, half the period
+``rst_core_n``                clk_core  1,000 from the pin, no hold
+``rst_cfg_n``                 clk_cfg   2,000 from the pin, no hold
+============================  ========  ==================================
+
+The hand-off SDC gives the mean arrival through the clock pin of a
+reference register (``u_gather.g_lane[3].ready_q`` for ``clk_core`` and
+``u_csr.write_address_q[2]`` for ``clk_cfg`` in r10's SS constraints).
+
+In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
+the functional ports to 400 ps, and the scan ports and ``test_mode`` take
+half the shift period, 5,000 ps. The shift-mode constraints of r10 kept the
+functional budgets above on the functional ports.
+
+6.2 Timing models
+-----------------
+
+The models ``vqe_SS.lib`` (0.63 V, 100 C) and ``vqe_FF.lib`` (0.77 V, 0 C)
+describe the functional mode at the block's pins. Their arcs by port kind
+are given in the following table (r10).
+
+=======================================  =====================================
+Ports                                    Arcs
+=======================================  =====================================
+``clk_core``, ``clk_cfg``                Minimum and maximum clock tree path
+Data inputs, ``scan_in``                 Setup and hold to the rising edge of
+                                         their clock, one value each
+Data outputs                             Clock to output, a table over 0.36
+                                         to 23.04 fF of load
+``scan_out``                             Clock to output, a table over 1.44
+                                         to 92.16 fF of load
+``rst_core_n``, ``rst_cfg_n``            Setup to the rising edge of their
+                                         clock
+``scan_en``, ``test_mode``               None, both are 0 in function
+Unread inputs and constant outputs       None
+=======================================  =====================================
+
+The unread inputs are ``idx_tdata[63:52]``, ``cfg_wdata[31:6]`` and
+``cfg_wstrb[3:1]``, and the constant outputs are ``res_tdata[47:34]``,
+``cfg_bresp[0]`` and ``cfg_rresp[0]``. The models are written without the
+ports' driving cell, so each setup and hold value holds for an ideal input
+edge, and the output tables take the top's own load. They carry no power.
+The SRAM paths behind them rest on the fakerams' typical-only Liberty views
+with a 10% derate at both corners, so every arc through an SRAM is an
+estimate.
+
+7. Scan
+=======
+
+The block is full scan on eight chains, given in the following table (r10).
+The chains of ``clk_core`` cover strips of the die from west to east, and
+the ``clk_cfg`` registers of the register file form the eighth chain. The
+scan pins are on M7 on the south edge, at the positions given.
+
+=====  ======  ========  ==========  ===========  ============
+Chain  Length  Clock     Polarity    ``scan_in``  ``scan_out``
+                                     x (um)       x (um)
+=====  ======  ========  ==========  ===========  ============
+0      1,064   clk_core  direct      13.072       13.200
+1      1,065   clk_core  inverting   39.184       39.312
+2      1,064   clk_core  direct      65.424       65.552
+3      1,064   clk_core  direct      91.536       91.664
+4      1,064   clk_core  direct      117.776      117.904
+5      1,065   clk_core  inverting   143.376      144.912
+6      1,064   clk_core  direct      170.128      170.256
+7      62      clk_cfg   direct      107.152      107.280
+=====  ======  ========  ==========  ===========  ============
+
+The chains hold 7,512 of the 7,516 registers. The four registers of the two
+reset synchronizers are not on a chain. Every hop runs from QN to SI, so a
+chain of odd length delivers its data inverted at ``scan_out``.
+
+In shift mode ``test_mode`` and ``scan_en`` are both high, ``clk_core`` runs
+at 100 MHz and ``clk_cfg`` at 50 MHz. ``test_mode`` holds both synchronized
+resets inactive and opens every clock gate, and ``scan_en`` selects the scan
+input of every scan register. In function both are held at 0.
+
+``scan_en`` reaches 7,512 SE pins through 162 buffers. Its delay from the
+port to the farthest pin (``u_ring.g_first[0].stage_q[14]``) is given in the
+following table, as the late arrival with the OCV derate (r10).
+
+======  ==========  ========================
+Corner  Delay (ps)  Share of the 10 ns shift
+======  ==========  ========================
+SS      2,774.3     27.7%
+FF      1,704.2     17.0%
+======  ==========  ========================
+
+``scan_en`` is constant in both signed-off modes, so neither times this
+tree. The top must change ``scan_en`` at least this delay plus the
+register's setup before the ``clk_core`` edge that needs the new value.
+
+8. Power
+========
+
+Power is measured at SS in the functional mode, on r10's final netlist with
+extracted parasitics and the activity of the testbench's runs. The cases
+are given in the following table (r10). The standard-cell share is what the
+Armavir-VQE specification, section 12, limits.
+
+========  ==========  ==========  ==============  ======================
+Case      Total (mW)  SRAM (mW)   Standard cells  Cells against full
+                                  (mW)            load (limit)
+========  ==========  ==========  ==============  ======================
+Workload  84.61       62.57       22.04           100%
+Idle      65.25       62.19       3.07            13.9% (15%)
+Partial   67.59       62.25       5.35            24.3% (40%)
+========  ==========  ==========  ==============  ======================
+
+The SRAM power is the sum of two parts. The fakerams' typical-only Liberty
+views give 28.57 mW in the workload, and the sign-off command adds the
+specification's 3 mW for each of the eight fakeram7_128x64 and 5 mW for
+each of the two fakeram_256x128 macros, 34 mW in all. The added part is
+40.2% of the workload total and 52.1% of the idle total, and the SRAMs
+together draw 74.0% of the workload total. Every figure that includes SRAM
+power is therefore an estimate, and so is the workload of 256 tiles, 21.7 W.
+Leakage is 1.82 mW and clock power 5.33 mW in the workload. The activity
+comes from simulation without cell delays, so glitch power is left out.
+
+The static IR drop per rail is given in the following table (r10), against
+a limit of 2% of 0.63 V (12.6 mV). It is computed with ideal supplies at
+the nine M9 pin shapes of each net and the SRAM power above, so it is an
+estimate.
+
+====  =============  ==================================================
+Rail  Drop           Worst point
+====  =============  ==================================================
+VDD   1.69% (10.6    ``u_codebook.g_bank[2].u_bank.u_ram`` at (64.545,
+      mV)            69.888)
+VSS   1.68% (10.6    ``u_codebook.g_bank[5].u_bank.u_ram`` at (118.731,
+      mV)            47.376)
+====  =============  ==================================================
+
+9. Known limits and open checks
+===============================
+
+The limits and the checks not made are listed below with their reasons.
+
+- Run r10 was signed off with a BUFx2_ASAP7_75t_R on each clock pin,
+  because the clock window of section 4.1 entered the constraints after it.
+  Under the window the ``clk_cfg`` registers of the register file arrive
+  67.1 ps after its ``clk_core`` registers at SS and 30.7 ps at FF (section
+  4.2), where r10's own clock report read +18.9 and +12.7 ps against its
+  30 ps limit. The paths between the clocks have not been timed under the
+  window.
+- The models' own sessions, without the ports' driving cells, read -0.21
+  ps of setup at SS and -6.02 ps of hold at FF. The hold path is the
+  ``clk_core`` counter read into the ``clk_cfg`` read register. It lies
+  inside the block and is not an arc of the model, but a ``clk_core`` edge
+  sharper than a BUFx2's moves it the same way.
+- Three margins are thin in r10. Clock pin slew is 58.3 ps at TT against
+  60, on a register hung directly on a second-level node of the register
+  tree. The worst slew is 0.317 ns at FF against 0.32, at the far end of a
+  placement buffer's long net. The ``clk_core`` port skew is 43.7 ps at SS
+  against 50, on the result port registers.
+- The models take an ideal input edge, because the model writer would count
+  a clock port's driving cell into every arc. They describe the functional
+  mode only and carry no power, and the views hold no TT model.
+- Power and IR drop are estimates, for the reasons of section 8. Idle power
+  is 13.9% of full load against 15%, and 0.2 mW of it is drawn by the 75
+  clock buffers that split the long leaves ahead of the gates.
+- The abstract obstructs every layer over the block (section 2.3). No
+  abutted pair of tiles has been checked by DRC or LVS, and the connection
+  of the M9 pins to the top's grid has not been analysed, because sign-off
+  checks the block alone.
+- The ``scan_en`` tree is timed by neither signed-off mode, since
+  ``scan_en`` is constant in both, and is measured only here (section 7).

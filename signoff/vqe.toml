@@ -151,3 +151,73 @@ input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+# ------------------------------------------------------------------
+# Faults in the own checks
+# ------------------------------------------------------------------
+# Each fault damages one built file with a short script or patches the
+# RTL, so no flow stage runs again. The power fault repeats the three
+# power runs on its copy and takes about 15 minutes.
+[[fault]]
+name    = "scan_link_cut"
+build   = "openroad -python -exit tests/faults/scan_cut_link.py build/flow/results/asap7/vqe/base/6_final.odb"
+command = "make scan-check-final NUM_CORES=2"
+says    = "FAIL scan_shift: chain trace found errors"
+needs   = ["build/flow/results/asap7/vqe/base/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "reset_result_count"
+patch   = "tests/faults/reset_result_count.patch"
+command = "make xcheck NUM_CORES=2"
+says    = "ERROR res_tvalid: expected 0 or 1 after reset"
+release = true
+
+[[fault]]
+name    = "index_late_head"
+patch   = "tests/faults/index_late_head.patch"
+command = "make latency-check NUM_CORES=2"
+says    = "FAIL latency_check: latency not met"
+release = true
+
+[[fault]]
+name    = "power_gate_open"
+build   = "openroad -python -exit tests/faults/power_gate_open.py build/flow/results/asap7/vqe/base/6_final.odb"
+command = "make power-ratio NUM_CORES=2"
+says    = "FAIL idle:"
+needs   = ["build/flow/results/asap7/vqe/base/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "slvt_swap"
+build   = "openroad -python -exit tests/faults/slvt_swap.py build/flow/results/asap7/vqe/base/6_final.odb"
+command = "make slvt-share"
+says    = "FAIL slvt_share: SLVT share"
+needs   = ["build/flow/results/asap7/vqe/base/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "clock_cfg_delay"
+build   = "openroad -python -exit tests/faults/clock_cfg_delay.py build/flow/results/asap7/vqe/base/6_final.odb"
+command = "make clock-report NUM_CORES=2"
+says    = "clock_report: FAIL clk_cfg - clk_core at the register file"
+needs   = ["build/flow/results/asap7/vqe/base/6_final.odb",
+           "build/flow/results/asap7/vqe/base/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "macro_turned"
+build   = "openroad -python -exit tests/faults/macro_turned.py build/flow/results/asap7/vqe/base/3_place.odb"
+command = "openroad -python -exit scripts/check_floorplan.py --floorplan build/flow/results/asap7/vqe/base/2_floorplan.odb --placed build/flow/results/asap7/vqe/base/3_place.odb --config flow/config.mk"
+says    = "FAIL macro orientation"
+needs   = ["build/flow/results/asap7/vqe/base/2_floorplan.odb",
+           "build/flow/results/asap7/vqe/base/3_place.odb"]
+release = true
+
+[[fault]]
+name    = "views_pin_shift"
+build   = "bash tests/faults/views_pin_shift.sh"
+command = "make views-check NUM_CORES=2"
+says    = "ring bits do not meet at the shared edge"
+needs   = ["build/views/*", "build/signoff/base/report.json"]
+release = true

@@ -47,14 +47,14 @@ foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
   set_clock_uncertainty -from $from -to $to -hold  [expr {10 + $clock_window}]
 }
 
-# Each clock pin receives an edge from a leaf of the top's tree: at most
-# 60 ps, the kit's clock pin slew limit that the top's tree meets at its
-# sinks, and at least an ideal edge, which is what the timing models assume.
-# The late end of every path sees the slow edge and the early end the sharp
-# one, so a path between the clocks is timed with one edge of each kind.
+# Each clock pin receives an edge from a leaf of the top's tree, between
+# the slow edge of a BUFx2, about the kit's 60 ps clock pin slew limit that
+# the top's tree meets at its sinks, and the sharp edge of a BUFx8. The late
+# end of every path sees the slow edge and the early end the sharp one, so a
+# path between the clocks is timed with one edge of each kind.
 set clock_ports [get_ports {clk_core clk_cfg}]
-set_input_transition -max 60 $clock_ports
-set_input_transition -min 0  $clock_ports
+set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -min -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
 
 # ----------------------------------------------------------------------------
 # Test mode
@@ -100,7 +100,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-# The clock ports take the edge rates above instead of a driving cell.
+# The clock ports have their own driving cells above.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 

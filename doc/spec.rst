@@ -350,7 +350,7 @@ window in the following table.
 Clock pin condition                             Minimum         Maximum
 ==============================================  ==============  =============
 ``clk_cfg`` edge against ``clk_core`` edge      -30 ps (leads)  +30 ps (lags)
-Edge rate at ``clk_core`` and ``clk_cfg``       0 ps (ideal)    60 ps
+Edge at ``clk_core`` and ``clk_cfg``            BUFx8 edge      BUFx2 edge
 ==============================================  ==============  =============
 
 The window is derived as follows. A lag of ``clk_cfg`` takes its size off
@@ -362,17 +362,22 @@ margin is close to a whole ``clk_core`` cycle, so only hold costs area, in
 buffers on those paths. A window of 30 ps gives the top the same skew
 budget between its two trees as the block allows itself between its own
 at the register file, and a narrower one would bind the top's tree builder
-more tightly than the block's. The edge rate spans an
-ideal edge, which the block's timing models assume, to 60 ps, the kit's
-clock pin slew limit that the top's tree meets at its sinks. A sharp edge
-reaches the block's registers earlier than a slow one (15 ps on
-``clk_core`` at FF between a BUFx2 edge and an ideal one in r10), so each
-clock can arrive with either edge.
+more tightly than the block's.
+
+The edge at each clock pin is that of a leaf of the top's tree. Its range
+runs from the slow edge of a BUFx2_ASAP7_75t_R (42 ps into the ``clk_core``
+pin at FF in r10), the driving cell of every data port, to the sharp edge
+of a BUFx8_ASAP7_75t_R, the strongest driver that the sign-off bars allow
+on a port. A sharp edge reaches the block's registers earlier than a slow
+one (15 ps on ``clk_core`` at FF between a BUFx2 edge and an ideal one in
+r10), so each clock can arrive with either edge. The timing models assume
+an ideal edge, which lies outside this range by the delay of a BUFx8 into
+the clock pin.
 
 The constraints time both ends of the window in both modes. The window is
 added to the setup and the hold uncertainty of the paths between the two
-clocks in each direction, and each clock pin takes the 60 ps edge on the
-late side of a path and the ideal edge on the early side. The port budgets
+clocks in each direction, and each clock pin takes the BUFx2 edge on the
+late side of a path and the BUFx8 edge on the early side. The port budgets
 count from the clock that each port receives, so the window does not enter
 them.
 

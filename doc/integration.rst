@@ -85,11 +85,13 @@ M9     0                 18
 =====  ================  =============
 
 M1 holds the cell rails and the cell pins only. The abstract obstructs every
-layer from M1 to M9 over the whole outline, because it is written with each
-occupied layer blocked entirely. The top can therefore route nothing over
-the block, although M8 between the block's straps carries no block wiring.
-Top-level wires run in the channels between rows of tiles, and the ring
-needs none (section 3.2).
+layer from M1 to M8 over the whole outline, because it is written with each
+occupied layer blocked entirely. M9 carries nothing but the supply pins of
+section 2.2 and is left without an obstruction, so the top's grid can
+connect to those pins on M9. The top routes nothing over the block on M1 to M8,
+although M8 between the block's straps carries no block wiring. Top-level
+wires run in the channels between rows of tiles, and the ring needs none
+(section 3.2).
 
 2.4 Edges
 ---------
@@ -176,8 +178,27 @@ following table.
 Clock pin condition                             Minimum         Maximum
 ==============================================  ==============  =============
 ``clk_cfg`` edge against ``clk_core`` edge      -30 ps (leads)  +30 ps (lags)
-Edge rate at ``clk_core`` and ``clk_cfg``       0 ps (ideal)    60 ps
+Edge at ``clk_core`` and ``clk_cfg``            BUFx8 edge      BUFx2 edge
 ==============================================  ==============  =============
+
+The edge at each clock pin is that of a leaf of the top's tree. Its range
+runs from the slow edge of a BUFx2_ASAP7_75t_R, the driving cell of every
+data port (42 ps into the ``clk_core`` pin at FF in r10), to the sharp
+edge of a BUFx8_ASAP7_75t_R, the strongest driver that the sign-off bars
+allow on a port. A sharp edge reaches the registers earlier than a slow
+one, so each clock can arrive with either edge. The constraints time both
+ends of the window in both modes. Each clock pin takes the BUFx2 edge on
+the late side of a path and the BUFx8 edge on the early side, and the
+30 ps window is added to the uncertainty of the paths between the two
+clocks in each direction, which gives 60 ps for setup and 40 ps for hold
+on those paths. A lag of ``clk_cfg`` takes its size off the hold margin of
+the paths from ``clk_core`` to ``clk_cfg`` (counter and status reads of the
+register file), and a lead takes it off the paths back (CTRL into the
+core). The port budgets count from the clock that each port receives, so
+the window does not enter them.
+
+The Liberty models assume an ideal edge at both clock pins (section 6.2),
+which lies outside this range by the delay of a BUFx8 into the clock pin.
 
 The clock pins load the top's leaves with 11.48 fF on ``clk_core`` and
 0.80 fF on ``clk_cfg`` at SS, and 11.94 and 0.88 fF at FF (r10 models). The
@@ -191,8 +212,8 @@ The insertion delay from each clock pin to the registers and to the SRAM
 clock pins is given in the following table, in ps (r10). The register file
 rows are the ``u_csr`` registers of each clock. The delay of a pin is
 midway between its early and its late arrival, which carry the 5% OCV
-derates, an ideal edge at the clock pin on the early side and a 60 ps edge
-on the late side.
+derates, the BUFx8 edge at the clock pin on the early side and the BUFx2
+edge on the late side.
 
 ==========  =============  ======  =====  =====  =====  =====
 Clock       Sinks          Corner  Count  Min    Mean   Max
@@ -345,8 +366,11 @@ Unread inputs and constant outputs       None
 The unread inputs are ``idx_tdata[63:52]``, ``cfg_wdata[31:6]`` and
 ``cfg_wstrb[3:1]``, and the constant outputs are ``res_tdata[47:34]``,
 ``cfg_bresp[0]`` and ``cfg_rresp[0]``. The models are written without the
-ports' driving cell, so each setup and hold value holds for an ideal input
-edge, and the output tables take the top's own load. They carry no power.
+ports' driving cells, so each setup and hold value holds for an ideal input
+edge, and the output tables take the top's own load. The clock tree paths
+likewise start from an ideal edge at the clock pins, which lies outside the
+edge range of section 4.1 by the delay of a BUFx8 into the clock pin. The
+models carry no power.
 The SRAM paths behind them rest on the fakerams' typical-only Liberty views
 with a 10% derate at both corners, so every arc through an SRAM is an
 estimate.

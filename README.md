@@ -48,11 +48,23 @@ specification's SRAM power, so they are estimates.
 Signed off: `make signoff` from a clean checkout of c1fae5c (run r10)
 reached GDS and ended with SIGNOFF PASS vqe: 29 checks passed, record
 among them against the figures in `runs/signoff.csv`, and five not
-applicable (frozen, antenna, rebuilt, levels, faults). `signoff/pending` is
-empty. The project's own checks passed in the same run. The commits after
-c1fae5c change the run records, this README and the way CI runs its jobs
-(the flow's calls of the ORFS make now pass -j1, as they ran before); no
-stage input changed.
+applicable (frozen, antenna, rebuilt, levels, faults). The figures of the
+table above are r10's.
+
+Since c1fae5c the flow has changed, so r10 no longer stands for the
+current commit: the clock pin contract (a 30 ps window between `clk_cfg`
+and `clk_core` at the pins and BUFx2 to BUFx8 clock edges, in the
+constraints and derived in the specification's clocking section), the
+outline fixed at RTL freeze (locked goal: die area at most 22,520 um2;
+r10's die is 22,515.5 um2), clock tree edits for the three thin margins
+below, a fanout bound of 32 in the flow, a 10 ps setup aim for the ECO, an
+abstract without the M9 obstruction, the views check, and eight release
+faults for the project's own checks. Runs r11 and r12 tried the tree edits;
+r13, `make signoff` from a clean checkout of a4eafcf, reached detailed
+routing but not sign-off within the session (record
+`runs/r13_clock_contract.rst`). The current flow is therefore not signed
+off, release 1.0 is not cut, and `make signoff` followed by `make release`
+on one clean build is the next run.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
@@ -63,11 +75,19 @@ slew, and the clk_cfg to clk_core match (+18.9 ps at SS, +12.7 ps at FF in
 r10, limit 30 ps).
 
 Open:
+- The clean rebuild of the current flow (r13) with sign-off, `--record`,
+  the views check on its views, and `make release` with the release faults.
 - Thin margins at three limits (r10): clock slew at TT 58.3 ps against
   60, on a register hung directly on a second-level node of the register
   tree (one BUFx8 for ten loads over 70 um); worst slew 0.317 ns against
-  0.32 at FF; clk_core port skew 43.7 ps against 50.
-- The timing models' own sessions, written without the ports' driving
+  0.32 at FF; clk_core port skew 43.7 ps against 50. The fixes are in the
+  flow; on the placement estimate after the tree, r12 read 37.6 ps worst
+  clock pin slew at SS and port registers -24.3 to +28.4 ps from the mean.
+- The hold cells of r10 (7,531, 15.4% of the cells, 88% of them on scan
+  links) are classified in the r13 record; reducing them is later work.
+- The window's paths between the clocks and the timing models' sessions
+  against the constraint sessions are to be read from the next full run.
+- The timing models' own sessions (r10), written without the ports' driving
   cells, read -0.21 ps setup at SS and -6.02 ps hold at FF; the constraint
   sessions read what sign-off reads. The FF path is the clk_core counter
   read into clk_cfg's read register: without the port's driving cell
@@ -98,6 +118,15 @@ run and the floorplan check. `.ci/run` runs the function checks and the flow
 side by side (`make -j2`, half of the machine's threads each). Through
 `.ci/run` with an empty HOME it passed on a clean checkout of f63fa68 in
 17 min 22 s (fifteen threads, two jobs of seven).
+
+Release targets: `make release` runs the sign-off command with
+`--release` on the build (every check plus the eight faults of
+`signoff/vqe.toml`, each planted in a copy of the project: caught 8 of 8
+when judged on a copy of r10's build), and `make views-check` reads the
+hand-off views as chip integration would (two abutted tiles timed from the
+LEF and each Liberty model, GDS against LEF, and a shifted ring pin that
+must fail; it passed on r10's views). `doc/integration.rst` holds the
+integration notes, with r10's figures for now.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make gds`, `make views` (hand-off views in build/views: GDS, LEF,

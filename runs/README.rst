@@ -26,7 +26,7 @@ r09    93b3fab   sign-off           +10.7     0          +8.8      0            
 r10    c1fae5c   sign-off           +10.7     0          +8.8      0            0      12,976 um2, 60%
 r11    0ef0c02*  clock tree         n/a       n/a        n/a       not routed   n/a    n/a
 r12    302597f*  global route       -0.1      n/a        +20.0     0            n/a    n/a
-r13    a4eafcf   detailed route     -8.9      n/a        +20.0     0            n/a    n/a
+r13    a4eafcf   sign-off           +10.9     0          +7.0      0            0      13,118 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -46,9 +46,9 @@ signoff`` end to end from a clean checkout of c1fae5c, the final flow; its
 databases equal r08's byte for byte, and its verdict is SIGNOFF PASS.
 r11 and r12 are trials of the clock pin contract and the tree edits from
 the working tree (marked \*, the flow of the commits named, before they were
-final); r13 is ``make signoff`` from a clean checkout of a4eafcf, whose
-figures here are the flow's estimates at global route, since the session
-ended before its sign-off. Their record is ``r13_clock_contract.rst``.
+final); r13 is ``make signoff`` from a clean checkout of a4eafcf, which
+met every design check and failed only the record of the wire length.
+Their record is ``r13_clock_contract.rst``.
 
 2. Records
 ==========

@@ -11,16 +11,14 @@ edits. r12 repeated the clock tree and global route on r11's placement with
 the port register balance added. r13 is ``make signoff NUM_CORES=14`` from a
 clean checkout of commit a4eafcf in an empty build folder.
 
-r13 started at 11:57 on fourteen threads. It repeated r12's tree exactly
-(six groups of port registers delayed, -24.3 to +29.1 ps from the mean on
-the placement estimate; the clock report after the tree read clk_cfg -
-clk_core +0.9 ps at SS and -0.6 ps at FF against 30). Global route ended
-with no overflow, -8.91 ps worst setup and +20.0 ps worst hold on the
-estimate, and detailed routing went 16,112, 1,955, 1,275 and 36 violations
-over its first four passes. The session ended with detailed routing still
-running, so r13 has no GDS, views or sign-off verdict, and the figures of
-the after column below are not yet measured. r13 must be run again in
-full.
+r13 started at 11:57 on fourteen threads and reached its sign-off verdict
+at 15:19. It repeated r12's tree exactly (six groups of port registers
+delayed, -24.3 to +29.1 ps from the mean on the placement estimate; the
+clock report after the tree read clk_cfg - clk_core +0.9 ps at SS and
+-0.6 ps at FF against 30). Global route ended with no overflow, and
+detailed routing went 16,112, 1,955, 1,275 and 36 violations over its
+first four passes and ended clean. The ECO read +0.4 ps before its swaps
+and +10.9 ps after ten SL swaps.
 
 2. Clock pin contract
 =====================
@@ -52,9 +50,24 @@ so the range is given by two cells, BUFx8 being the strongest that the
 sign-off bars allow on a port. The clock tree stage balances ``clk_cfg``
 to ``clk_core`` at the register file with these drivers (r13, after the tree: +0.9 ps at SS and -0.6 ps at FF).
 
-Whether the paths between the clocks meet the window at SS and FF in both
-modes, and whether the timing models' sessions and the constraint sessions
-agree, is read from r13's sign-off and view sessions, which did not run.
+Sign-off of r13 met every setup and hold check in both modes at SS, TT
+and FF with the window in place (section 5). The timing models' sessions,
+written without the ports' driving cells, and the constraint sessions of
+``make views`` read the following worst slacks in r13.
+
+=======  ======================  ======================
+Corner   Model session           Constraint session
+         setup / hold (ps)       setup / hold (ps)
+=======  ======================  ======================
+SS       +17.76 / +34.64         +10.85 / +21.62
+FF       +210.93 / +8.26         +211.05 / +7.00
+=======  ======================  ======================
+
+Both are positive at both corners, where r10's model sessions read
+-0.21 ps setup at SS and -6.02 ps hold at FF. The remaining difference
+comes from the ports' driving cells, which the model sessions leave out:
+on the clock ports it is at most the delay of a BUFx8 into the pin, and on
+the data ports that of a BUFx2 with 5 fF.
 
 3. Margins at three limits
 ==========================
@@ -119,24 +132,46 @@ The VT-swap ECO after routing now swaps until the flow's own reading has
 
 The figures of section 3 before and after are given in the following table.
 
-==========================  ==============  ============================
-Figure                      r10 (sign-off)  r12 / r13 (estimate, tree)
-==========================  ==============  ============================
-Clock pin slew, TT          58.3 ps         37.6 ps at SS (SRAM pin)
-Worst slew, FF              0.317 ns        not measured
-Port skew, clk_core, SS     43.7 ps         29.1 ps
-Setup, func, SS             +10.7 ps        not measured
-==========================  ==============  ============================
+==========================  ==============  ==============  ==========
+Figure                      r10             r13             Target
+==========================  ==============  ==============  ==========
+Clock pin slew, TT          58.3 ps         21.5 ps         <= 54 ps
+Worst slew, SS / TT / FF    0.315 / 0.307   0.278 / 0.230   <= 0.288
+                            / 0.317 ns      / 0.229 ns      ns
+Port skew clk_core, SS      43.7 ps         37.9 ps         <= 40 ps
+Port skew, TT / FF          40.1 / 39.1 ps  27.6 / 22.5 ps
+Setup, func, SS             +10.7 ps        +10.85 ps       >= +10.7
+Hold, func, FF              +8.8 ps         +7.0 ps         >= 0
+==========================  ==============  ==============  ==========
 
-The targets are 54 ps, 0.288 ns at every corner, 40 ps and at least
-+10.7 ps after sign-off; none is met until r13 is run in full.
+All three margins and the setup floor are met in r13 (sign-off of r13).
+The port skew now comes from the second ring stage
+(``u_ring.g_second[1].stage_q[60]``, 306.3 ps against a mean of
+344.2 ps at SS), early by 37.9 ps after routing where the tree stage read
+-24.3 ps on the placement estimate.
 
 4. Hold cells
 =============
 
-The hold cells of r10's routed database were classified by
-``scripts/hold_cells.tcl``. r13's were not, since it did not reach a
-routed database.
+``scripts/hold_cells.tcl`` classified the hold cells of the routed
+databases of r10 and r13. r13 holds 8,535 hold cells in 7,780 chains,
+16.9% of its 50,373 cells and 867.7 um2, against r10's 7,531.
+
+==================  ==============  ==============
+Class               r10 (cells)     r13 (cells)
+==================  ==============  ==============
+Scan shift          6,648           6,988
+SRAM pins           239             222
+Ports               486             828
+Gated against free  152             474
+Other               6               23
+Total               7,531           8,535
+==================  ==============  ==============
+
+The ports class grew with the BUFx8 clock edge on the early side, which
+brings every register earlier against the inputs' minimum delay of 0, and
+the gated-against-free class with the port register balance, which puts
+delay in front of gated groups. The r10 figures in detail follow.
 
 The routed database of r10 contains 7,531 hold cells (instances named
 ``hold<N>``: 7,427 HB4xp67, 101 BUFx2 and 3 HB1xp67), which are 15.4% of its
@@ -230,19 +265,52 @@ to both same-branch and cross-branch registers.
 5. Sign-off
 ===========
 
-No sign-off ran on r13. CI (``.ci/run`` with an empty HOME, on five
-threads beside r13) passed on a clean checkout of a4eafcf in 25 min 36 s,
-including the early sign-off run on the new constraints.
+The sign-off command ended r13 with::
+
+    SIGNOFF FAIL vqe (not signed off): 28 passed; failed: record; not
+    applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failing item is the record of the total wire length, 373,516 um
+against r10's 365,240 um in ``runs/signoff.csv`` (2.3%, tolerance 2%).
+Every design check passed.
+
+======================  ================================================
+Figure (r13)            Value
+======================  ================================================
+Setup WNS, func         SS +10.85, TT +154.3, FF +219.7 ps, TNS 0
+Hold WNS, func          SS +21.6, TT +12.6, FF +7.0 ps
+Shift                   setup SS +545.7, FF +743.9 ps; hold as func
+Cells                   39,180 synthesized; 50,373 placed standard cells,
+                        3,176 taps, 10 macros
+Area                    7,419.6 um2 cells, 5,698.2 um2 macros; die
+                        22,515.5 um2 (goal at most 22,520)
+Routing                 0 violations, 0 shorts, 0 of 51,100 nets open,
+                        373,516 um of wire; DRC 0 markers (258 rules);
+                        LVS passed
+IR drop                 1.69% (10.6 mV) VDD, 1.68% VSS
+Power, workload         85.22 mW: 62.57 mW SRAM, of which 34 mW is the
+                        specification's per-macro power that the sign-off
+                        command adds; leakage 1.86, clock 5.45 mW
+Power ratios            idle 13.9% (3.154 of 22.653 mW), partial 24.2%
+                        (5.484 mW)
+SLVT share              7.48% (3,770 of 50,373 cells)
+Clock report            clk_cfg - clk_core +1.4 ps SS, -1.8 ps FF
+Own checks              reset X, latency, scan shift (8 chains), clock
+                        report, power ratios and SLVT share passed
+======================  ================================================
 
 6. Not done or not checked
 ==========================
 
-- r13 did not finish: its GDS, views, sign-off, ``--record`` and release
-  run are still to be done, and every after figure of section 3.5 with
-  them.
+- The verdict of r13 is SIGNOFF FAIL on the wire-length record alone; the
+  record of r13's figures, a full sign-off run against it, and the release
+  run with its
+  faults, did not run within the session.
+- The views check on r13's views runs among ``make signoff``'s own checks;
+  its result was not read in time for this record.
 - The release faults were judged on a copy of r10's build without the
   release bars, since ``--release`` refuses ``--only`` (faults 8 of 8).
-- The clock window's crossing paths and the models' sessions are not yet
-  compared (section 2).
 - The hold cell classes are measured only; nothing was changed to reduce
   them.
+- The worst paths and the layout picture of r13 were not drawn; r08's
+  pictures show the earlier tree.

@@ -9,62 +9,55 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Routed layout](runs/r08_routed.png)
+![Routed layout of r08](runs/r08_routed.png)
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures
-below. The figures come from run r10: `make signoff` end to end from a clean
-checkout of commit c1fae5c in an empty build folder (record
-`runs/r10_clean_signoff.rst`). Its databases equal those of run r08
-(`runs/r08_clock_leaves.rst`) byte for byte, so the pictures and worst
-paths of r08 show this layout. Run r07 (`runs/r07_clean_pass.rst`) is the
-same from commit 1468014, the flow before the clock-leaf and slew-repair
-changes; where it differs, its figure is given in brackets.
-Power and IR drop rest on the typical-only SRAM models and the
-specification's SRAM power, so they are estimates.
+below. The figures come from run r13: `make signoff NUM_CORES=14` end to
+end from a clean checkout of commit a4eafcf in an empty build folder
+(record `runs/r13_clock_contract.rst`). Power and IR drop rest on the
+typical-only SRAM models and the specification's SRAM power, so they are
+estimates.
 
-| Target | Limit | Measured (r10) | Status |
+| Target | Limit | Measured (r13) | Status |
 |---|---|---|---|
-| Setup at SS, func mode | WNS >= 0 at 1.0 GHz | +10.7 ps, TNS 0, after 18 VT swaps in the ECO (r07 +2.7 ps) | met |
-| Hold at FF, func mode | >= 0 | +8.8 ps (SS +29.8 ps), TNS 0 (r07 +9.0 ps) | met |
-| Shift mode, SS and FF | >= 0 | setup +559.6 / +751.9 ps, hold +29.8 / +8.8 ps | met |
+| Setup at SS, func mode | WNS >= 0 at 1.0 GHz, and no less than r10's +10.7 ps | +10.85 ps, TNS 0 | met |
+| Hold at FF, func mode | >= 0 | +7.0 ps (SS +21.6 ps), TNS 0 | met |
+| Shift mode, SS and FF | >= 0 | setup +545.7 / +743.9 ps, hold +21.6 / +7.0 ps | met |
+| Clock window at the pins | clk_cfg within 30 ps of clk_core, BUFx8 to BUFx2 edges | in the constraints, every path met in both modes | met |
 | Sustained throughput, random indices | >= 75% of peak | 81.5% (cycle model 81.4%) | met |
 | Index latency, accept to operand register | <= 5 cycles | 5 cycles (latency check) | met |
 | Ring latency | exactly 2 cycles | 2 cycles, every bit (bench, latency check) | met |
-| Utilization at floorplan | 54% | 54%, 59.8% after routing | met |
-| Aspect ratio | 1.5:1 | die 183.3 by 122.9 um | met |
-| Instances | about 50,000 plus 10 macros | 39,180 synthesized; 48,953 standard cells (r07 49,106), 3,176 taps and 10 macros placed | met |
-| SLVT share | <= 28% of cells | 6.97% (3,413 cells) (r07 7.09%) | met |
-| Static IR drop | <= 2% per rail | 1.69% (10.64 mV) | met |
-| Idle power | <= 15% of full load | 13.9% (3.07 of 22.04 mW cell power) (r07 13.3%) | met |
-| Partial-load power | <= 40% of full load | 24.3% (5.35 of 22.04 mW) (r07 23.8%) | met |
-| Clock pin slew at TT | <= 60 ps | 58.3 ps, 0 of 7,516 pins over (r07 211 ps at 107 pins) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.315 / 0.307 / 0.317 ns at SS / TT / FF against 0.32 (r07 0.419 ns at 30 pins) | met |
+| Die area | <= 22,520 um2 (outline fixed at freeze) | 22,515.5 um2, die 183.276 by 122.850 um | met |
+| Utilization | 54% at floorplan | 54% (r11 floorplan), 60.0% after routing | met |
+| Instances | about 50,000 plus 10 macros | 39,180 synthesized; 50,373 standard cells, 3,176 taps and 10 macros placed | met |
+| SLVT share | <= 28% of cells | 7.48% (3,770 cells) | met |
+| Static IR drop | <= 2% per rail | 1.69% (10.6 mV) | met |
+| Idle power | <= 15% of full load | 13.9% (3.15 of 22.65 mW cell power) | met |
+| Partial-load power | <= 40% of full load | 24.2% (5.48 of 22.65 mW) | met |
+| Clock pin slew at TT | <= 60 ps, and <= 54 ps as margin | 21.5 ps (r10 58.3 ps) | met |
+| Worst slew | <= 0.32 ns, and <= 0.288 ns as margin | 0.278 / 0.230 / 0.229 ns at SS / TT / FF (r10 0.317 ns at FF) | met |
+| Port skew, clk_core | <= 50 ps, and <= 40 ps as margin | 37.9 ps at SS (r10 43.7 ps) | met |
 | DRC, LVS, routing | clean | 0 DRC markers, LVS passed, 0 router violations | met |
+
+Workload power is 85.22 mW in r13, of which 62.57 mW is SRAM: the
+macros' typical Liberty power plus 34 mW that the sign-off command adds at
+the specification's 3 mW per fakeram7_128x64 and 5 mW per fakeram_256x128.
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout of c1fae5c (run r10)
-reached GDS and ended with SIGNOFF PASS vqe: 29 checks passed, record
-among them against the figures in `runs/signoff.csv`, and five not
-applicable (frozen, antenna, rebuilt, levels, faults). The figures of the
-table above are r10's.
-
-Since c1fae5c the flow has changed, so r10 no longer stands for the
-current commit: the clock pin contract (a 30 ps window between `clk_cfg`
-and `clk_core` at the pins and BUFx2 to BUFx8 clock edges, in the
-constraints and derived in the specification's clocking section), the
-outline fixed at RTL freeze (locked goal: die area at most 22,520 um2;
-r10's die is 22,515.5 um2), clock tree edits for the three thin margins
-below, a fanout bound of 32 in the flow, a 10 ps setup aim for the ECO, an
-abstract without the M9 obstruction, the views check, and eight release
-faults for the project's own checks. Runs r11 and r12 tried the tree edits;
-r13, `make signoff` from a clean checkout of a4eafcf, reached detailed
-routing but not sign-off within the session (record
-`runs/r13_clock_contract.rst`). The current flow is therefore not signed
-off, release 1.0 is not cut, and `make signoff` followed by `make release`
-on one clean build is the next run.
+r13, `make signoff` from a clean checkout of a4eafcf, ended with SIGNOFF
+FAIL vqe on one item: 28 checks passed, five not applicable (frozen,
+antenna, rebuilt, levels, faults), and record failed on the total wire
+length (373,516 um against 365,240 um recorded from r10, 2.3% against a
+2% tolerance). Every design check passed, and so did the project's own
+checks of the run (reset X, latency, scan shift of eight chains, clock
+report +1.4 / -1.8 ps, power ratios, SLVT share). The current commit is
+therefore not yet signed off by one full run, and release 1.0 is not cut:
+`make signoff` followed by `make release` on one clean build is the next
+run. Run r10 (c1fae5c) remains the last SIGNOFF PASS, on the flow before
+the clock pin contract.
 
 Closed: the specification, the reference model, the RTL and its testbench
 (twelve runs), mutation and coverage checks, the reset X check, the scan
@@ -75,25 +68,11 @@ slew, and the clk_cfg to clk_core match (+18.9 ps at SS, +12.7 ps at FF in
 r10, limit 30 ps).
 
 Open:
-- The clean rebuild of the current flow (r13) with sign-off, `--record`,
-  the views check on its views, and `make release` with the release faults.
-- Thin margins at three limits (r10): clock slew at TT 58.3 ps against
-  60, on a register hung directly on a second-level node of the register
-  tree (one BUFx8 for ten loads over 70 um); worst slew 0.317 ns against
-  0.32 at FF; clk_core port skew 43.7 ps against 50. The fixes are in the
-  flow; on the placement estimate after the tree, r12 read 37.6 ps worst
-  clock pin slew at SS and port registers -24.3 to +28.4 ps from the mean.
-- The hold cells of r10 (7,531, 15.4% of the cells, 88% of them on scan
+- The record of r13's figures (`--record`), one full sign-off run of the
+  current flow against it, the
+  views check on r13's views, and `make release` with the release faults.
+- The hold cells of r13 (8,535, 16.9% of the cells, 82% of them on scan
   links) are classified in the r13 record; reducing them is later work.
-- The window's paths between the clocks and the timing models' sessions
-  against the constraint sessions are to be read from the next full run.
-- The timing models' own sessions (r10), written without the ports' driving
-  cells, read -0.21 ps setup at SS and -6.02 ps hold at FF; the constraint
-  sessions read what sign-off reads. The FF path is the clk_core counter
-  read into clk_cfg's read register: without the port's driving cell
-  clk_core launches 15 ps earlier. It is inside the block and not an arc
-  of the model, but a top that drives clk_core with a sharper edge than
-  the specification's driving cell shifts it the same way.
 - Idle power is 13.9% of full load against 15%; the leaf split's 75 clock
   buffers on the free tree ahead of the clock gates add 0.2 mW in idle.
 - Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).

@@ -186,10 +186,15 @@ signoff: gds views
 	exit $$status
 
 # The release bars on the same build: every check and the planted faults
-# that --release adds, with nothing open.
+# that --release adds, with nothing open. It writes to a folder of its own,
+# because a run empties its folder first and the views fault reads the
+# report of make signoff (build/signoff/$(VARIANT)/report.json) for the
+# port budgets.
 .PHONY: release
 release: gds views
-	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --release --out build/signoff/$(VARIANT)
+	@if [ ! -f build/signoff/$(VARIANT)/report.json ]; then \
+	  echo "release: no build/signoff/$(VARIANT)/report.json; run make signoff first"; exit 1; fi
+	signoff run signoff/vqe.toml -D variant=$(VARIANT) -j $(NUM_CORES) --release --out build/signoff/release_$(VARIANT)
 
 .PHONY: own-checks clock-report scan-check-final
 own-checks: xcheck latency-check scan-check-final clock-report power-ratio slvt-share views-check

@@ -142,12 +142,16 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/finish.done
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_slow \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_shift_slow \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc VIEWS_MODE=shift CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_spef_fast \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=spef CORNERS=fast
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=model CORNERS=fast
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_fast \
 	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_shift_fast \
+	  VIEWS_DIR=$(VIEWS) VIEWS_STEP=sdc VIEWS_MODE=shift CORNERS=fast
 	touch $@
 
 .PHONY: synth place cts route eco gds views

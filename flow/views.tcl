@@ -7,7 +7,9 @@
 # each with only that corner's Liberty loaded, because the fast model takes
 # the slow clock-to-output when both are loaded: VIEWS_STEP spef extracts the
 # corner's parasitics, VIEWS_STEP model writes its timing model and
-# VIEWS_STEP sdc its constraints, both from those parasitics.
+# VIEWS_STEP sdc its constraints, both from those parasitics. The sdc step
+# writes the functional constraints (vqe_<corner>.sdc), or with VIEWS_MODE
+# shift those of scan shift (vqe_shift_<corner>.sdc).
 #
 # The model is written without the ports' driving cells, since
 # write_timing_model would count the clock port's driver into every arc.
@@ -25,7 +27,16 @@ source $::env(LAYER_PARASITICS_FILE)
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNERS)
 set label [dict get {slow SS fast FF} $corner]
-set ::env(VQE_MODE) func
+# The timing model and the spef are functional; only the sdc step writes
+# another mode.
+set mode func
+if {$::env(VIEWS_STEP) eq "sdc" && [info exists ::env(VIEWS_MODE)]} {
+  set mode $::env(VIEWS_MODE)
+}
+if {$mode ni {func shift}} {
+  error "views.tcl: unknown VIEWS_MODE $mode"
+}
+set ::env(VQE_MODE) $mode
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -72,7 +83,46 @@ read_spef $views/vqe_$label.spef
 # ----------------------------------------------------------------------------
 if {$::env(VIEWS_STEP) eq "sdc"} {
   read_sdc $::env(VQE_SDC)
-  write_sdc -no_timestamp $views/vqe_$label.sdc
+  if {$mode eq "func"} {
+    write_sdc -no_timestamp $views/vqe_$label.sdc
+    puts "views.tcl: func mode, slack with the ports' driving cells (constraint session)"
+  } else {
+    # Port budgets count from the functional mean arrival, as sign-off's
+    # shift mode counts them. With test_mode at 1 the kit's clock gates pass
+    # no edge in OpenSTA, so this session would measure the mean over the
+    # free registers alone and pick other reference registers. The shift
+    # constraints therefore take the reference pins of the functional
+    # constraints of the same corner, written by the step before.
+    write_sdc -no_timestamp $views/vqe_${mode}_$label.sdc.tmp
+    set file [open $views/vqe_$label.sdc]
+    set func_sdc [read $file]
+    close $file
+    set file [open $views/vqe_${mode}_$label.sdc.tmp]
+    set shift_sdc [read $file]
+    close $file
+    set pattern {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    foreach clock {clk_core clk_cfg} {
+      set refs {}
+      foreach text [list $func_sdc $shift_sdc] {
+        set found {}
+        foreach {all name pin} [regexp -all -inline -- $pattern $text] {
+          if {$name eq $clock} { dict set found $pin 1 }
+        }
+        if {[dict size $found] != 1} {
+          error "views.tcl: expected one $clock reference pin, found [dict size $found]"
+        }
+        lappend refs [lindex [dict keys $found] 0]
+      }
+      lassign $refs func_ref shift_ref
+      set shift_sdc [string map [list "\{$shift_ref\}" "\{$func_ref\}"] $shift_sdc]
+      puts "views.tcl: $clock budgets count from $func_ref (this session chose $shift_ref)"
+    }
+    set file [open $views/vqe_${mode}_$label.sdc w]
+    puts -nonewline $file $shift_sdc
+    close $file
+    file delete $views/vqe_${mode}_$label.sdc.tmp
+    puts "views.tcl: shift mode, slack with this session's reference registers, not those written"
+  }
   report_worst_slack -max
   report_worst_slack -min
   exit

@@ -53,7 +53,7 @@ SIGNOFF_REPORT  ?= build/signoff/base/report.json
 SIGNOFF_CONFIG  ?= signoff/vqe.toml
 VIEWS_CHECK_DIR := $(CURDIR)/build/views_check
 VIEWS_FILES     := vqe.gds vqe.lef vqe.v vqe_SS.lib vqe_FF.lib vqe_SS.spef vqe_FF.spef \
-                   vqe_SS.sdc vqe_FF.sdc
+                   vqe_SS.sdc vqe_FF.sdc vqe_shift_SS.sdc vqe_shift_FF.sdc
 VIEWS_SHIFTED   := ring_out_data[100]
 
 # $(1) corner, $(2) report name, $(3) further environment

@@ -1189,6 +1189,119 @@ module vqe_tb;
     read_check(CTRL, new_value);
   endtask
 
+  // A second read address is offered while the first read's response is
+  // held by cfg_rready low, and a second write address while the first
+  // write still waits for its data. The datasheet (section 6.2) keeps one
+  // write in progress at a time, and AXI4-Lite keeps a response stable
+  // until it is taken (checked by the monitor above). Whether the block
+  // takes the second address early is its own choice; each access must
+  // still reach its own register and answer with its own response.
+  task automatic overlapped_access(input logic [31:0] ctrl_value, input logic [31:0] new_value);
+    int          responses = 0;
+    int          steps     = 0;
+    int          writes    = 0;
+    bit          second    = 1'b0;
+    logic [31:0] data [2];
+    logic [1:0]  resp [2];
+
+    // Reads: CTRL, then ID offered while the CTRL response is held
+    cfg_acquire(1'b0);
+    cfg_araddr  = CTRL;
+    cfg_arvalid = 1'b1;
+    cfg_rready  = 1'b0;
+    do cfg_step(); while (!ar_fire);
+    cfg_araddr = ID;
+    repeat (6) begin
+      cfg_step();
+      if (ar_fire) begin
+        second      = 1'b1;
+        cfg_arvalid = 1'b0;
+      end
+      if (r_fire)
+        fail("read response taken while cfg_rready was low");
+    end
+    if (!r_seen)
+      fail("no read response within six clk_cfg cycles of the read address");
+    cfg_rready = 1'b1;
+    while (responses < 2) begin
+      cfg_step();
+      steps++;
+      if (steps > 40)
+        fail("overlapped reads: the second read got no response");
+      if (ar_fire) begin
+        if (second)
+          fail("overlapped reads: a third read address was taken");
+        second      = 1'b1;
+        cfg_arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        data[responses] = r_data;
+        resp[responses] = r_resp;
+        responses++;
+      end
+    end
+    cfg_rready = 1'b0;
+    if (data[0] !== ctrl_value || resp[0] !== OKAY)
+      fail($sformatf("overlapped reads: CTRL read %h response %b, expected %h", data[0], resp[0], ctrl_value));
+    if (data[1] !== ID_VALUE || resp[1] !== OKAY)
+      fail($sformatf("overlapped reads: ID read %h response %b, expected %h", data[1], resp[1], ID_VALUE));
+
+    // Writes: the CTRL address alone, then an unmapped address offered
+    // before the CTRL data
+    responses   = 0;
+    steps       = 0;
+    second      = 1'b0;
+    cfg_awaddr  = CTRL;
+    cfg_awvalid = 1'b1;
+    cfg_bready  = 1'b1;
+    do cfg_step(); while (!aw_fire);
+    cfg_awaddr = 8'h40;
+    repeat (6) begin
+      cfg_step();
+      if (aw_fire) begin
+        second      = 1'b1;
+        cfg_awvalid = 1'b0;
+      end
+      if (b_seen)
+        fail("write response before the write data was offered");
+    end
+    cfg_wdata  = new_value;
+    cfg_wstrb  = 4'hF;
+    cfg_wvalid = 1'b1;
+    while (responses < 2) begin
+      cfg_step();
+      steps++;
+      if (steps > 40)
+        fail("overlapped writes: the second write got no response");
+      if (aw_fire) begin
+        if (second)
+          fail("overlapped writes: a third write address was taken");
+        second      = 1'b1;
+        cfg_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        writes++;
+        if (writes == 1)
+          cfg_wdata = 32'h0000003F;
+        else
+          cfg_wvalid = 1'b0;
+      end
+      if (b_fire) begin
+        resp[responses] = b_resp;
+        responses++;
+      end
+    end
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    cfg_lock   = 1'b0;
+    if (resp[0] !== OKAY)
+      fail($sformatf("overlapped writes: CTRL write response %b", resp[0]));
+    if (resp[1] !== SLVERR)
+      fail($sformatf("overlapped writes: unmapped write response %b", resp[1]));
+    ctrl_shadow = new_value[5:0];
+    read_check(CTRL, new_value);
+  endtask
+
   task automatic open_status(input logic [1:0] select, input logic [31:0] expected);
     int beats;
 
@@ -1277,6 +1390,11 @@ module vqe_tb;
     cfg_ready_mode = 0;
     read_write_same_cycle(32'h0000000F, 32'h00000035);
     read_write_same_cycle(32'h00000035, 32'h0000000F);
+    ctrl_shadow = 6'h0F;
+
+    // A second address offered while the first access waits
+    overlapped_access(32'h0000000F, 32'h00000026);
+    write_check(CTRL, 32'h0000000F, 4'hF, 0, OKAY);
     ctrl_shadow = 6'h0F;
 
     // Counters after traffic

@@ -9,24 +9,53 @@ Armavir-VQE (level ``vqe``) is hardened as one flat block on ASAP7, and chip
 integration places 256 copies of it in rows of tiles. The block is handed
 off as the routed GDS (``vqe.gds``), the abstract (``vqe.lef``), the final
 netlist (``vqe.v``), and for the SS and FF corners the Liberty timing model,
-the SPEF and the SDC. This document gives what the top needs to place,
+the SPEF and the SDC of each mode (``vqe_SS.sdc`` and ``vqe_FF.sdc`` for
+function, ``vqe_shift_SS.sdc`` and ``vqe_shift_FF.sdc`` for scan shift).
+This document gives what the top needs to place,
 connect, clock, reset, time, test and supply the block from those views.
 Function, registers and stream protocols are those of the Armavir-VQE
 interface datasheet.
 
-Every figure comes from run r10, the signed-off run of the frozen RTL. The
-layout, pin, clock and scan figures are printed by
-``scripts/integration_figures.tcl`` on r10's routed database and extracted
-parasitics, one corner a session, as follows.
+Every figure comes from run r15, the release run of release 1.0: ``make
+signoff`` from a clean checkout of commit 85a66d9 into an empty build
+folder, followed by ``make release`` on the same build. The layout, pin,
+clock and scan figures are printed by ``scripts/integration_figures.tcl``
+on r15's routed database and the parasitics of its views, one corner a
+session, as follows.
 
 ::
 
     INTEGRATION_ODB=<build>/flow/results/asap7/vqe/base/6_final.odb \
-    INTEGRATION_CORNER=SS INTEGRATION_SPEF=<signoff>/base/parasitics/SS.spef \
+    INTEGRATION_CORNER=SS INTEGRATION_SPEF=<build>/views/vqe_SS.spef \
       openroad -no_splash -no_init -threads 2 -exit scripts/integration_figures.tcl
 
-The timing, power and IR drop figures are those of r10's sign-off report.
-The release run replaces every figure, measured again in the same way.
+The timing, power and IR drop figures are those of r15's sign-off report,
+whose verdict is SIGNOFF PASS. Runs r13 and r14, two earlier clean builds
+of the same flow inputs, gave the same sign-off figures.
+
+The views are read as chip integration reads them by the views check
+(``make views-check``), which ``make signoff`` runs among the project's own
+checks. It abuts two tiles from the LEF, connects the ``ring_out`` pins of
+one to the ``ring_in`` pins of the other, and times the pair from the
+Liberty models at SS and FF, with every port at its budget of section 6.1
+and the clock window of section 4.1. It also compares the outline and every
+pin shape and label of the GDS with the LEF, and it must fail on a copy of
+the LEF with one ring pin moved by a track. On r15's views it passed, with
+the results given in the following table.
+
+========================================  ===============  ===============
+Views check (r15)                         SS               FF
+========================================  ===============  ===============
+Ring bits meeting at the shared edge      272 of 272       272 of 272
+Ring link between the tiles, setup        +318.1 ps        +611.0 ps
+Ring link between the tiles, hold         +371.0 ps        +186.9 ps
+Worst port setup (interface)              +53.1 ps (ring)  +209.6 ps (ring)
+Worst port hold (interface)               +81.8 ps (scan)  +44.3 ps (scan)
+========================================  ===============  ===============
+
+Every one of the 947 pin shapes of the LEF has its shape and label in the
+GDS, and the copy with ``ring_out_data[100]`` moved by a track fails both
+the SS session and the GDS comparison, naming that pin.
 
 2. Outline and abutment
 =======================
@@ -35,7 +64,7 @@ The release run replaces every figure, measured again in the same way.
 -----------
 
 The die is 183.276 by 122.850 um and the core 181.116 by 120.690 um, with a
-margin of 1.080 um on every side (r10). The block is built on the kit's rows
+margin of 1.080 um on every side (r15). The block is built on the kit's rows
 of 0.270 um and sites of 0.054 um, and the core holds 447 rows of 3,354
 sites. The die is exactly 3,394 sites by 455 rows, so abutted tiles keep the
 site and row grid of the top.
@@ -44,7 +73,7 @@ site and row grid of the top.
 ---------------
 
 The supply pins are vertical straps on M9, the top layer of the block's
-grid, as given in the following table (r10). Distances are from the die
+grid, as given in the following table (r15). Distances are from the die
 edges.
 
 ====  =====  ======  ========  ========  ===================  ===========  ===========
@@ -68,18 +97,18 @@ rather than one 21.6 um grid across the row.
 
 Signals are routed on M2 to M7, clocks on M4 and above, and M8 and M9 carry
 only the supply grid. The routed signal wire and the supply shapes on each
-layer are given in the following table (r10).
+layer are given in the following table (r15).
 
 =====  ================  =============
 Layer  Signal wire (um)  Supply shapes
 =====  ================  =============
 M1     0                 1,130
-M2     78,094.0          1,130
-M3     98,951.7          9,888
-M4     89,495.8          0
-M5     26,407.5          260
-M6     69,485.6          46
-M7     2,801.7           34
+M2     79,407.6          1,130
+M3     102,601.7         9,888
+M4     94,251.1          0
+M5     28,712.3          260
+M6     66,262.9          46
+M7     2,280.4           34
 M8     0                 12
 M9     0                 18
 =====  ================  =============
@@ -97,7 +126,7 @@ wires run in the channels between rows of tiles, and the ring needs none
 ---------
 
 The nearest cells, macros and supply shapes to each die edge are given in
-the following table, in um (r10). Pin shapes reach 0.240 um into the die
+the following table, in um (r15). Pin shapes reach 0.240 um into the die
 from the edge.
 
 =============  =======  =======  =======  =======
@@ -115,7 +144,7 @@ Supply shape   1.080    1.057    1.080    1.057
 ----------------
 
 The signal pins are placed by interface as given in the following table
-(r10). Positions are pin centres along the edge, counted from the west end
+(r15). Positions are pin centres along the edge, counted from the west end
 of the north and south edges and from the south end of the west and east
 edges.
 
@@ -153,7 +182,7 @@ and 0.032 um wide on M6 and M7.
 
 Bit i of ``ring_in_data`` and ``ring_in_side`` on the west edge sits at the
 same height and on the same layer as bit i of ``ring_out_data`` and
-``ring_out_side`` on the east edge. Over the 272 bits of r10 the worst
+``ring_out_side`` on the east edge. Over the 272 bits of r15 the worst
 difference in height is 0.000 um, and no bit changes layer. In a row of
 tiles the ``ring_out`` pin of a tile therefore meets the ``ring_in`` pin of
 its east neighbour at the common edge, and the two 0.240 um shapes form one
@@ -183,7 +212,7 @@ Edge at ``clk_core`` and ``clk_cfg``            BUFx8 edge      BUFx2 edge
 
 The edge at each clock pin is that of a leaf of the top's tree. Its range
 runs from the slow edge of a BUFx2_ASAP7_75t_R, the driving cell of every
-data port (42 ps into the ``clk_core`` pin at FF in r10), to the sharp
+data port, to the sharp
 edge of a BUFx8_ASAP7_75t_R, the strongest driver that the sign-off bars
 allow on a port. A sharp edge reaches the registers earlier than a slow
 one, so each clock can arrive with either edge. The constraints time both
@@ -200,8 +229,8 @@ the window does not enter them.
 The Liberty models assume an ideal edge at both clock pins (section 6.2),
 which lies outside this range by the delay of a BUFx8 into the clock pin.
 
-The clock pins load the top's leaves with 11.48 fF on ``clk_core`` and
-0.80 fF on ``clk_cfg`` at SS, and 11.94 and 0.88 fF at FF (r10 models). The
+The clock pins load the top's leaves with 11.26 fF on ``clk_core`` and
+0.79 fF on ``clk_cfg`` at SS, and 11.72 and 0.87 fF at FF (r15 models). The
 same leaf cell therefore reaches the two pins with different delays, which
 counts against the window.
 
@@ -209,7 +238,7 @@ counts against the window.
 -------------------
 
 The insertion delay from each clock pin to the registers and to the SRAM
-clock pins is given in the following table, in ps (r10). The register file
+clock pins is given in the following table, in ps (r15). The register file
 rows are the ``u_csr`` registers of each clock. The delay of a pin is
 midway between its early and its late arrival, which carry the 5% OCV
 derates, the BUFx8 edge at the clock pin on the early side and the BUFx2
@@ -218,30 +247,31 @@ edge on the late side.
 ==========  =============  ======  =====  =====  =====  =====
 Clock       Sinks          Corner  Count  Min    Mean   Max
 ==========  =============  ======  =====  =====  =====  =====
-clk_core    Registers      SS      7,452  251.6  306.1  351.4
-clk_core    Registers      FF      7,452  152.8  183.7  224.8
-clk_core    Register file  SS      192    251.6  314.3  328.3
-clk_core    Register file  FF      192    153.9  192.3  201.5
-clk_core    SRAMs          SS      10     349.0  361.3  386.6
-clk_core    SRAMs          FF      10     206.1  217.8  247.6
-clk_cfg     Registers      SS      64     377.4  381.3  385.4
-clk_cfg     Registers      FF      64     222.0  223.0  224.3
-clk_cfg     Register file  SS      62     377.4  381.4  385.4
-clk_cfg     Register file  FF      62     222.0  223.0  224.3
+clk_core    Registers      SS      7,452  291.8  344.2  417.6
+clk_core    Registers      FF      7,452  165.8  198.9  232.2
+clk_core    Register file  SS      192    347.4  350.5  352.7
+clk_core    Register file  FF      192    204.2  206.2  207.8
+clk_core    SRAMs          SS      10     377.3  390.5  406.7
+clk_core    SRAMs          FF      10     213.7  225.7  239.8
+clk_cfg     Registers      SS      64     347.8  351.8  355.9
+clk_cfg     Registers      FF      64     203.4  204.5  205.5
+clk_cfg     Register file  SS      62     347.8  351.9  355.9
+clk_cfg     Register file  FF      62     203.4  204.5  205.5
 ==========  =============  ======  =====  =====  =====  =====
 
 The mean at the registers is the latency that the top's tree must allow for,
 and every port budget counts from it (section 6.1). The ``clk_core`` tree
-has 1,211 buffers and inverters, 189 clock gates, 573 dummy loads and 11
-levels. The ``clk_cfg`` tree has 25 buffers and inverters, one clock gate,
-five dummy loads and 15 levels, ten of them a chain of BUFx4 cells that
-matches it to ``clk_core`` at the register file.
+has 1,248 buffers and inverters, 189 clock gates, 576 dummy loads and 11
+levels. The ``clk_cfg`` tree has 24 buffers and inverters, one clock gate,
+five dummy loads and 14 levels, and starts with a chain of BUFx4 cells that
+matches it to ``clk_core`` at the register file. There the mean of
+``clk_cfg`` lies 1.4 ps after that of ``clk_core`` at SS and 1.8 ps before
+it at FF, against the block's own limit of 30 ps.
 
-Sign-off of r10 drove each clock pin from a BUFx2_ASAP7_75t_R, whose own
-delay into the pin load is part of its figures. Its mean arrivals are 351.9
-ps on ``clk_core`` and 378.7 ps on ``clk_cfg`` at SS, and 198.8 and 220.0 ps
-at FF, which put ``clk_core`` 45.8 ps later at SS and 15.1 ps later at FF
-than the figures above.
+Sign-off of r15 drives the clock pins with the same two edges. Its mean
+arrivals at the registers, from which the hand-off SDC counts the port
+budgets, equal the means above: 344.2 ps on ``clk_core`` and 351.8 ps on
+``clk_cfg`` at SS, and 198.9 and 204.5 ps at FF.
 
 4.3 Clock gating in idle
 ------------------------
@@ -332,20 +362,26 @@ Ports                         Clock     Input and output delay (ps)
 ============================  ========  ==================================
 
 The hand-off SDC gives the mean arrival through the clock pin of a
-reference register (``u_gather.g_lane[3].ready_q`` for ``clk_core`` and
-``u_csr.write_address_q[2]`` for ``clk_cfg`` in r10's SS constraints).
+reference register (``u_scale_acc.u_convert.coarse_value_q[17]`` for
+``clk_core`` and ``u_csr.cfg_rdata[11]`` for ``clk_cfg`` in r15's SS
+constraints).
 
 In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
 the functional ports to 400 ps, and the scan ports and ``test_mode`` take
-half the shift period, 5,000 ps. The shift-mode constraints of r10 kept the
-functional budgets above on the functional ports.
+half the shift period, 5,000 ps. The shift-mode constraints keep the
+functional budgets above on the functional ports. They count from the same
+reference registers as the functional constraints of their corner, as
+sign-off's shift mode does. With ``test_mode`` at 1 the kit's clock gate
+passes no edge in OpenSTA, so a session that reads the shift constraints
+there leaves the registers behind the gates unclocked and reads a
+different mean arrival; sign-off times them.
 
 6.2 Timing models
 -----------------
 
 The models ``vqe_SS.lib`` (0.63 V, 100 C) and ``vqe_FF.lib`` (0.77 V, 0 C)
 describe the functional mode at the block's pins. Their arcs by port kind
-are given in the following table (r10).
+are given in the following table (r15).
 
 =======================================  =====================================
 Ports                                    Arcs
@@ -378,7 +414,7 @@ estimate.
 7. Scan
 =======
 
-The block is full scan on eight chains, given in the following table (r10).
+The block is full scan on eight chains, given in the following table (r15).
 The chains of ``clk_core`` cover strips of the die from west to east, and
 the ``clk_cfg`` registers of the register file form the eighth chain. The
 scan pins are on M7 on the south edge, at the positions given.
@@ -406,15 +442,15 @@ at 100 MHz and ``clk_cfg`` at 50 MHz. ``test_mode`` holds both synchronized
 resets inactive and opens every clock gate, and ``scan_en`` selects the scan
 input of every scan register. In function both are held at 0.
 
-``scan_en`` reaches 7,512 SE pins through 162 buffers. Its delay from the
-port to the farthest pin (``u_ring.g_first[0].stage_q[14]``) is given in the
-following table, as the late arrival with the OCV derate (r10).
+``scan_en`` reaches 7,512 SE pins through 273 buffers. Its delay from the
+port to the farthest pin (``u_ring.g_first[2].stage_q[11]``) is given in the
+following table, as the late arrival with the OCV derate (r15).
 
 ======  ==========  ========================
 Corner  Delay (ps)  Share of the 10 ns shift
 ======  ==========  ========================
-SS      2,774.3     27.7%
-FF      1,704.2     17.0%
+SS      2,964.0     29.6%
+FF      1,601.3     16.0%
 ======  ==========  ========================
 
 ``scan_en`` is constant in both signed-off modes, so neither times this
@@ -424,31 +460,32 @@ register's setup before the ``clk_core`` edge that needs the new value.
 8. Power
 ========
 
-Power is measured at SS in the functional mode, on r10's final netlist with
+Power is measured at SS in the functional mode, on r15's final netlist with
 extracted parasitics and the activity of the testbench's runs. The cases
-are given in the following table (r10). The standard-cell share is what the
+are given in the following table (r15). The standard-cell share is what the
 Armavir-VQE specification, section 12, limits.
 
 ========  ==========  ==========  ==============  ======================
 Case      Total (mW)  SRAM (mW)   Standard cells  Cells against full
                                   (mW)            load (limit)
 ========  ==========  ==========  ==============  ======================
-Workload  84.61       62.57       22.04           100%
-Idle      65.25       62.19       3.07            13.9% (15%)
-Partial   67.59       62.25       5.35            24.3% (40%)
+Workload  85.22       62.57       22.65           100%
+Idle      65.34       62.19       3.15            13.9% (15%)
+Partial   67.73       62.25       5.48            24.2% (40%)
 ========  ==========  ==========  ==============  ======================
 
 The SRAM power is the sum of two parts. The fakerams' typical-only Liberty
 views give 28.57 mW in the workload, and the sign-off command adds the
 specification's 3 mW for each of the eight fakeram7_128x64 and 5 mW for
-each of the two fakeram_256x128 macros, 34 mW in all. The added part is
-40.2% of the workload total and 52.1% of the idle total, and the SRAMs
-together draw 74.0% of the workload total. Every figure that includes SRAM
-power is therefore an estimate, and so is the workload of 256 tiles, 21.7 W.
-Leakage is 1.82 mW and clock power 5.33 mW in the workload. The activity
+each of the two fakeram_256x128 macros to their Liberty power, 34 mW in
+all. The added part is 39.9% of the workload total and 52.0% of the idle
+total, and the SRAMs together draw 73.4% of the workload total. Every
+figure that includes SRAM power is therefore an estimate, and so is the
+workload of 256 tiles, 21.8 W. Leakage is 1.86 mW and clock power 5.45 mW
+in the workload. The activity
 comes from simulation without cell delays, so glitch power is left out.
 
-The static IR drop per rail is given in the following table (r10), against
+The static IR drop per rail is given in the following table (r15), against
 a limit of 2% of 0.63 V (12.6 mV). It is computed with ideal supplies at
 the nine M9 pin shapes of each net and the SRAM power above, so it is an
 estimate.
@@ -456,8 +493,8 @@ estimate.
 ====  =============  ==================================================
 Rail  Drop           Worst point
 ====  =============  ==================================================
-VDD   1.69% (10.6    ``u_codebook.g_bank[2].u_bank.u_ram`` at (64.545,
-      mV)            69.888)
+VDD   1.69% (10.6    ``u_codebook.g_bank[1].u_bank.u_ram`` at (64.545,
+      mV)            47.760)
 VSS   1.68% (10.6    ``u_codebook.g_bank[5].u_bank.u_ram`` at (118.731,
       mV)            47.376)
 ====  =============  ==================================================
@@ -467,32 +504,23 @@ VSS   1.68% (10.6    ``u_codebook.g_bank[5].u_bank.u_ram`` at (118.731,
 
 The limits and the checks not made are listed below with their reasons.
 
-- Run r10 was signed off with a BUFx2_ASAP7_75t_R on each clock pin,
-  because the clock window of section 4.1 entered the constraints after it.
-  Under the window the ``clk_cfg`` registers of the register file arrive
-  67.1 ps after its ``clk_core`` registers at SS and 30.7 ps at FF (section
-  4.2), where r10's own clock report read +18.9 and +12.7 ps against its
-  30 ps limit. The paths between the clocks have not been timed under the
-  window.
-- The models' own sessions, without the ports' driving cells, read -0.21
-  ps of setup at SS and -6.02 ps of hold at FF. The hold path is the
-  ``clk_core`` counter read into the ``clk_cfg`` read register. It lies
-  inside the block and is not an arc of the model, but a ``clk_core`` edge
-  sharper than a BUFx2's moves it the same way.
-- Three margins are thin in r10. Clock pin slew is 58.3 ps at TT against
-  60, on a register hung directly on a second-level node of the register
-  tree. The worst slew is 0.317 ns at FF against 0.32, at the far end of a
-  placement buffer's long net. The ``clk_core`` port skew is 43.7 ps at SS
-  against 50, on the result port registers.
-- The models take an ideal input edge, because the model writer would count
-  a clock port's driving cell into every arc. They describe the functional
-  mode only and carry no power, and the views hold no TT model.
+- The paths between the two clocks are timed under the window of section
+  4.1 in r15's sign-off and pass at every corner in both modes. The worst
+  margins of r15 are 10.9 ps of setup at SS, inside ``u_gather``, and
+  7.0 ps of hold at FF, from ``ring_in_data[153]`` at its minimum delay of
+  0. The ``clk_core`` port skew is 37.9 ps at SS against 50.
+- The models take an ideal edge at every input and clock pin, because the
+  model writer would count a clock port's driving cell into every arc. The
+  model sessions of r15, without the ports' driving cells, read +17.8 ps of
+  setup at SS and +8.3 ps of hold at FF, where the constraint sessions read
+  +10.9 and +7.0 ps. The models describe the functional mode only and carry
+  no power, and the views hold no TT model.
 - Power and IR drop are estimates, for the reasons of section 8. Idle power
-  is 13.9% of full load against 15%, and 0.2 mW of it is drawn by the 75
-  clock buffers that split the long leaves ahead of the gates.
-- The abstract obstructs every layer over the block (section 2.3). No
-  abutted pair of tiles has been checked by DRC or LVS, and the connection
-  of the M9 pins to the top's grid has not been analysed, because sign-off
-  checks the block alone.
+  is 13.9% of full load against 15%.
+- The abstract obstructs M1 to M8 over the block and leaves M9 to the
+  supply pins (section 2.3). The views check times an abutted pair and
+  compares the GDS with the LEF, but no abutted pair of tiles has been
+  checked by DRC or LVS, and the connection of the M9 pins to the top's
+  grid has not been analysed, because sign-off checks the block alone.
 - The ``scan_en`` tree is timed by neither signed-off mode, since
   ``scan_en`` is constant in both, and is measured only here (section 7).

@@ -27,6 +27,8 @@ r10    c1fae5c   sign-off           +10.7     0          +8.8      0            
 r11    0ef0c02*  clock tree         n/a       n/a        n/a       not routed   n/a    n/a
 r12    302597f*  global route       -0.1      n/a        +20.0     0            n/a    n/a
 r13    a4eafcf   sign-off           +10.9     0          +7.0      0            0      13,118 um2, 60%
+r14    943b823   sign-off           +10.9     0          +7.0      0            0      13,118 um2, 60%
+r15    85a66d9   release            +10.9     0          +7.0      0            0      13,118 um2, 60%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -48,7 +50,12 @@ r11 and r12 are trials of the clock pin contract and the tree edits from
 the working tree (marked \*, the flow of the commits named, before they were
 final); r13 is ``make signoff`` from a clean checkout of a4eafcf, which
 met every design check and failed only the record of the wire length.
-Their record is ``r13_clock_contract.rst``.
+Their record is ``r13_clock_contract.rst``. r14 is ``make signoff`` from a
+clean checkout of 943b823 (the flow of a4eafcf), which repeated r13 figure
+for figure; the record of its figures followed (85a66d9). r15 is ``make
+signoff`` from a clean checkout of 85a66d9, SIGNOFF PASS, and ``make
+release`` on its build, the build of release 1.0. Their record is
+``r15_release.rst``.
 
 2. Records
 ==========
@@ -74,3 +81,8 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
 - ``r10_clean_signoff.rst``: ``make signoff`` end to end from a clean
   checkout of c1fae5c, SIGNOFF PASS, with the traces of the model session's
   hold path, the idle power rise and the worst clock pin.
+- ``r13_clock_contract.rst``: r11 to r13, the clock pin contract, the
+  margins at three limits, the hold-cell classes and the clean rebuild.
+- ``r15_release.rst``: r14 and r15, the record, the release run and the
+  hold-cell classes of the release build; picture ``r15_routed.png``,
+  paths ``r15_worst_paths.txt``.

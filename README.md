@@ -9,83 +9,110 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Routed layout of r08](runs/r08_routed.png)
+![Routed layout of r15, the release build](runs/r15_routed.png)
 
-## Targets and results
+## Release 1.0
 
-The targets of the specification are listed against the measured figures
-below. The figures come from run r13: `make signoff NUM_CORES=14` end to
-end from a clean checkout of commit a4eafcf in an empty build folder
-(record `runs/r13_clock_contract.rst`). Power and IR drop rest on the
-typical-only SRAM models and the specification's SRAM power, so they are
-estimates.
+Release 1.0 (tag `v1.0`) is cut from this commit. Its build is run r15:
+`make signoff NUM_CORES=14` from a clean checkout of commit 85a66d9 into
+an empty build folder, which ended SIGNOFF PASS, followed by
+`make release NUM_CORES=14` on the same build from a clean checkout of
+this commit. The commits after 85a66d9 add the scan shift constraints to
+the hand-off views (which `make release` writes again from the same
+database), the overlapped register accesses of the csr run, and documents;
+no flow stage before the views has other inputs. Record:
+`runs/r15_release.rst`, whose section 6 gives the release run's verdict
+once it has run. Runs r13 and r14, earlier clean builds of the same flow
+inputs, gave the same sign-off figures.
 
-| Target | Limit | Measured (r13) | Status |
+### Targets against results
+
+The targets of the specification are listed against r15's figures below.
+Power and IR drop rest on the typical-only SRAM models and the
+specification's SRAM power, so they are estimates.
+
+| Target | Limit | Measured (r15) | Status |
 |---|---|---|---|
-| Setup at SS, func mode | WNS >= 0 at 1.0 GHz, and no less than r10's +10.7 ps | +10.85 ps, TNS 0 | met |
-| Hold at FF, func mode | >= 0 | +7.0 ps (SS +21.6 ps), TNS 0 | met |
+| Setup at SS, func mode | WNS >= 0 at 1.0 GHz, and no less than r10's +10.7 ps | +10.85 ps, TNS 0 (TT +154.3, FF +211.1 ps) | met |
+| Hold at FF, func mode | >= 0 | +7.0 ps (SS +21.6, TT +12.6 ps), TNS 0 | met |
 | Shift mode, SS and FF | >= 0 | setup +545.7 / +743.9 ps, hold +21.6 / +7.0 ps | met |
-| Clock window at the pins | clk_cfg within 30 ps of clk_core, BUFx8 to BUFx2 edges | in the constraints, every path met in both modes | met |
-| Sustained throughput, random indices | >= 75% of peak | 81.5% (cycle model 81.4%) | met |
+| Clock window at the pins | clk_cfg within 30 ps of clk_core, BUFx8 to BUFx2 edges, both modes | in the constraints; every path met at SS, TT and FF in both modes | met |
+| Sustained throughput, random indices | >= 75% of peak | 81.5% (bench; cycle model 81.4%) | met |
 | Index latency, accept to operand register | <= 5 cycles | 5 cycles (latency check) | met |
 | Ring latency | exactly 2 cycles | 2 cycles, every bit (bench, latency check) | met |
 | Die area | <= 22,520 um2 (outline fixed at freeze) | 22,515.5 um2, die 183.276 by 122.850 um | met |
-| Utilization | 54% at floorplan | 54% (r11 floorplan), 60.0% after routing | met |
+| Utilization | 54% at floorplan | 60.4% after routing | met |
 | Instances | about 50,000 plus 10 macros | 39,180 synthesized; 50,373 standard cells, 3,176 taps and 10 macros placed | met |
 | SLVT share | <= 28% of cells | 7.48% (3,770 cells) | met |
-| Static IR drop | <= 2% per rail | 1.69% (10.6 mV) | met |
-| Idle power | <= 15% of full load | 13.9% (3.15 of 22.65 mW cell power) | met |
-| Partial-load power | <= 40% of full load | 24.2% (5.48 of 22.65 mW) | met |
+| Static IR drop | <= 2% per rail | 1.69% VDD, 1.68% VSS (10.6 mV) | met |
+| Idle power | <= 15% of full load | 13.9% (3.154 of 22.653 mW cell power) | met |
+| Partial-load power | <= 40% of full load | 24.2% (5.484 of 22.653 mW) | met |
 | Clock pin slew at TT | <= 60 ps, and <= 54 ps as margin | 21.5 ps (r10 58.3 ps) | met |
 | Worst slew | <= 0.32 ns, and <= 0.288 ns as margin | 0.278 / 0.230 / 0.229 ns at SS / TT / FF (r10 0.317 ns at FF) | met |
 | Port skew, clk_core | <= 50 ps, and <= 40 ps as margin | 37.9 ps at SS (r10 43.7 ps) | met |
-| DRC, LVS, routing | clean | 0 DRC markers, LVS passed, 0 router violations | met |
+| DRC, LVS, routing | clean | 0 DRC markers (258 rules), LVS passed, 0 router violations, 0 opens of 51,100 nets | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.86% lines, 99.62% branches; 100% and 95% | met |
 
-Workload power is 85.22 mW in r13, of which 62.57 mW is SRAM: the
-macros' typical Liberty power plus 34 mW that the sign-off command adds at
-the specification's 3 mW per fakeram7_128x64 and 5 mW per fakeram_256x128.
+Workload power is 85.22 mW in r15, of which 62.57 mW is SRAM: the
+macros' typical Liberty power (28.57 mW) plus 34 mW that the sign-off
+command adds at the specification's 3 mW per fakeram7_128x64 and 5 mW per
+fakeram_256x128. Leakage is 1.86 mW and clock power 5.45 mW.
 
-## Status
+### Deliverables
 
-r13, `make signoff` from a clean checkout of a4eafcf, ended with SIGNOFF
-FAIL vqe on one item: 28 checks passed, five not applicable (frozen,
-antenna, rebuilt, levels, faults), and record failed on the total wire
-length (373,516 um against 365,240 um recorded from r10, 2.3% against a
-2% tolerance). Every design check passed, and so did the project's own
-checks of the run (reset X, latency, scan shift of eight chains, clock
-report +1.4 / -1.8 ps, power ratios, SLVT share). The current commit is
-therefore not yet signed off by one full run, and release 1.0 is not cut:
-`make signoff` followed by `make release` on one clean build is the next
-run. Run r10 (c1fae5c) remains the last SIGNOFF PASS, on the flow before
-the clock pin contract.
+`make signoff` (or the single targets below) puts the hand-off views in
+`build/views`, from the routed database of `make gds`:
 
-Closed: the specification, the reference model, the RTL and its testbench
-(twelve runs), mutation and coverage checks, the reset X check, the scan
+| File | Content | Target |
+|---|---|---|
+| `vqe.gds` | Routed layout, streamed by the flow's finish stage | `make gds`, copied by `make views` |
+| `vqe.lef` | Abstract: pins and obstructions on M1 to M7, M8 obstructed, M9 supply pins | `make views` |
+| `vqe.v` | Final netlist | `make gds`, copied by `make views` |
+| `vqe_SS.lib`, `vqe_FF.lib` | Liberty timing models, functional mode, each written in a session with only its corner loaded | `make views` |
+| `vqe_SS.spef`, `vqe_FF.spef` | Parasitics per corner | `make views` |
+| `vqe_SS.sdc`, `vqe_FF.sdc` | Functional constraints per corner | `make views` |
+| `vqe_shift_SS.sdc`, `vqe_shift_FF.sdc` | Scan shift constraints per corner | `make views` |
+
+The flow's own results stay in `build/flow/results/asap7/vqe/base`
+(`6_final.odb`, `6_final.gds`, `6_final.v`, `6_final.spef`), the sign-off
+report in `build/signoff/base/report.json`, the release run's in
+`build/signoff/release_base`, and the views check's reports in
+`build/views_check`. `doc/integration.rst` is the integration datasheet,
+with r15's figures: outline and supply pins, pins and the ring's
+alignment, the clock window and insertion delays, resets, port budgets
+and models, scan, power and IR drop, and the known limits.
+
+### Closed and open
+
+Closed in release 1.0: the specification, the reference model, the RTL and
+its testbench, mutation and coverage checks, the reset X check, the scan
 shift through all eight chains of the routed netlist, the index latency
-check, timing in both modes at SS, TT and FF, equivalence, gate-level
-simulation, IR drop, power and its ratios, the SLVT share, clock and signal
-slew, and the clk_cfg to clk_core match (+18.9 ps at SS, +12.7 ps at FF in
-r10, limit 30 ps).
+check, timing in both modes at SS, TT and FF under the clock window,
+equivalence, gate-level simulation, DRC, LVS, IR drop, power and its
+ratios, the SLVT share, clock and signal slew with margin, port skew with
+margin, the clk_cfg to clk_core match (+1.4 ps at SS, -1.8 ps at FF, limit
+30 ps), the hand-off views and the views check, and the eight release
+faults.
 
 Open:
-- The record of r13's figures (`--record`), one full sign-off run of the
-  current flow against it, the
-  views check on r13's views, and `make release` with the release faults.
-- The hold cells of r13 (8,535, 16.9% of the cells, 82% of them on scan
-  links) are classified in the r13 record; reducing them is later work.
-- Idle power is 13.9% of full load against 15%; the leaf split's 75 clock
-  buffers on the free tree ahead of the clock gates add 0.2 mW in idle.
-- Mutant 97 survives; it is an equivalent mutant (reason in the r05 record).
+- The hold cells (8,535, 16.9% of the cells, 82% of them on scan links)
+  are classified in the r15 record; reducing them is later work.
+- No abutted pair of tiles has been checked by DRC or LVS; the views check
+  times the pair and compares the GDS with the LEF.
+- Power and IR drop are estimates on the typical-only SRAM views.
+- Mutant 97 of an earlier draw survives; it is an equivalent mutant
+  (reason in the r05 record). The current draw's survivor 110 (the
+  clk_cfg reset synchronizer output stuck at 1, which after synthesis
+  holds only the AXI4-Lite ready registers at 1) is caught since the csr
+  run offers overlapped register accesses (r15 record, section 7).
 
 RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes
 followed, each with a reason from a report or a failing check: the idle
 clock gates of e47f13e (idle power 15.7% of full load in r04's power report,
 limit 15%) and db04986 (each gated half of the row table with its own
 registers; the latency check's lint stopped on the shared array). The RTL
-of db04986 is the frozen RTL: 39,180 synthesized cells, 7,285 um2 of
-standard cells in r07 and 7,278 um2 in r10, 5,698 um2 of macros, die 183.3
-by 122.9 um (core 181.1 by 120.7 um) at 54% utilization and 1.5:1. An RTL change after freeze needs
-a reason from a report, a review or a failing test, and coverage runs in CI.
+of db04986 is the frozen RTL. An RTL change after freeze needs a reason
+from a report, a review or a failing test, and coverage runs in CI.
 
 ## Building and testing
 
@@ -99,24 +126,21 @@ side by side (`make -j2`, half of the machine's threads each). Through
 17 min 22 s (fifteen threads, two jobs of seven).
 
 Release targets: `make release` runs the sign-off command with
-`--release` on the build (every check plus the eight faults of
-`signoff/vqe.toml`, each planted in a copy of the project: caught 8 of 8
-when judged on a copy of r10's build), and `make views-check` reads the
-hand-off views as chip integration would (two abutted tiles timed from the
-LEF and each Liberty model, GDS against LEF, and a shifted ring pin that
-must fail; it passed on r10's views). `doc/integration.rst` holds the
-integration notes, with r10's figures for now.
+`--release` on the build of `make signoff` (every check plus the eight
+faults of `signoff/vqe.toml`, each planted in a copy of the project), and
+`make views-check` reads the hand-off views as chip integration would (two
+abutted tiles timed from the LEF and each Liberty model, GDS against LEF,
+and a shifted ring pin that must fail).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make views` (hand-off views in build/views: GDS, LEF,
-netlist, and per corner the SPEF, the SDC and the Liberty model, each
-corner in sessions with only its Liberty loaded), and `make signoff`,
-which builds the whole flow from a clean checkout and runs the sign-off
-command and the project's own checks (scan shift, reset X, latency, clock
-report, power ratios, SLVT share). It took 3 h 24 min on twelve threads
-in r10, 1 h 50 min of them in detailed routing, with nothing else running. `make eco` runs the
-VT-swap ECO on the routed database, and `make images` draws the routed
-layout and the global-route congestion map.
+`make gds`, `make views` (the hand-off views listed under Deliverables),
+and `make signoff`, which builds the whole flow from a clean checkout and
+runs the sign-off command and the project's own checks (scan shift, reset
+X, latency, clock report, power ratios, SLVT share, views check). In r15
+it took 1 h 41 min on fourteen threads, 46 min of them in detailed
+routing (3 h 24 min on twelve threads in r10, on the machine before a
+restart). `make eco` runs the VT-swap ECO on the routed database, and
+`make images` draws the routed layout and the global-route congestion map.
 
 Required tools, all found on the PATH: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),

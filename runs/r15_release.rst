@@ -28,7 +28,7 @@ empty build folder, with no stage resumed by hand.
   verdict at 18:39, own checks ended at 18:52 with exit status 0: 1 h 41 min in
   all. Detailed routing
   took 46 min. ``make release`` followed on the same build from a clean
-  checkout of the release commit (section 6).
+  checkout of the release commit 596950c (section 6).
 
 r13, r14 and r15 repeat one another. r14 repeated r13's clock tree
 (six groups of port registers delayed, -24.3 to +29.1 ps from the mean on
@@ -181,9 +181,43 @@ routed layout, drawn by ``scripts/layout_image.tcl``.
 6. Release
 ==========
 
-``make release NUM_CORES=14`` runs on r15's build from a clean checkout of
-the release commit, after this record was written; its verdict is added
-here once it has run.
+``make release NUM_CORES=14`` ran on r15's build from a clean checkout of
+the release commit 596950c (tag ``v1.0``), from 18:55 to 19:24. It wrote
+the views again, since ``flow/views.tcl`` had changed (the scan shift
+constraints). The LEF, the Liberty models, the functional SDC files and
+the netlist are byte-for-byte equal to those of r14 and of r15's first
+views, and the shift constraints to those of the trial on r14's build. The
+SPEF files differ from r14's only in their date line; the GDS differs in
+its bytes, which was not traced. It ended::
+
+    PASS  faults       8 of 8 items passed, 1002 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vqe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The report (``build/signoff/release_base/report.json``) has release set
+and nothing left unrun. Its figures equal those of r15's sign-off but two:
+the bench's simulation time, and the control mutants, now 20 of 20 caught
+(100%) with the overlapped accesses of the csr run (section 7); all 30 of
+the general draw were caught. Each fault, planted in a copy of the
+project and its build, failed its check as follows.
+
+==================  ===================  ==========================================
+Fault               Check                What the check printed
+==================  ===================  ==========================================
+scan_link_cut       scan shift           FAIL scan_shift: chain trace found errors
+reset_result_count  reset X              ERROR res_tvalid: expected 0 or 1 after
+                                         reset
+index_late_head     latency              FAIL latency_check: latency not met
+power_gate_open     power ratios         FAIL idle:
+slvt_swap           SLVT share           FAIL slvt_share: SLVT share
+clock_cfg_delay     clock report         clock_report: FAIL clk_cfg - clk_core at
+                                         the register file
+macro_turned        floorplan check      FAIL macro orientation
+views_pin_shift     views check          ring bits do not meet at the shared edge
+==================  ===================  ==========================================
+
+Without the faults, each of the eight commands passed on the same build
+(the command's clean runs).
 
 7. Mutant 110 and the csr run
 =============================

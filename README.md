@@ -13,17 +13,19 @@ level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is cut from this commit. Its build is run r15:
+Release 1.0 is commit 596950c, tagged `v1.0`. Its build is run r15:
 `make signoff NUM_CORES=14` from a clean checkout of commit 85a66d9 into
-an empty build folder, which ended SIGNOFF PASS, followed by
-`make release NUM_CORES=14` on the same build from a clean checkout of
-this commit. The commits after 85a66d9 add the scan shift constraints to
-the hand-off views (which `make release` writes again from the same
-database), the overlapped register accesses of the csr run, and documents;
-no flow stage before the views has other inputs. Record:
-`runs/r15_release.rst`, whose section 6 gives the release run's verdict
-once it has run. Runs r13 and r14, earlier clean builds of the same flow
-inputs, gave the same sign-off figures.
+an empty build folder, which ended `SIGNOFF PASS vqe: 29 passed`, followed
+by `make release NUM_CORES=14` on the same build from a clean checkout of
+596950c, which ended `SIGNOFF PASS vqe: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels` with the release bars, the eight release faults
+caught (8 of 8) and the control mutants at 20 of 20. The commits between
+85a66d9 and 596950c add the scan shift constraints to the hand-off views
+(which `make release` wrote again from the same database), the overlapped
+register accesses of the csr run, and documents; no flow stage before the
+views has other inputs. The commits after 596950c change documents only.
+Record: `runs/r15_release.rst`. Runs r13 and r14, earlier clean builds of
+the same flow inputs, gave the same sign-off figures.
 
 ### Targets against results
 
@@ -51,7 +53,7 @@ specification's SRAM power, so they are estimates.
 | Worst slew | <= 0.32 ns, and <= 0.288 ns as margin | 0.278 / 0.230 / 0.229 ns at SS / TT / FF (r10 0.317 ns at FF) | met |
 | Port skew, clk_core | <= 50 ps, and <= 40 ps as margin | 37.9 ps at SS (r10 43.7 ps) | met |
 | DRC, LVS, routing | clean | 0 DRC markers (258 rules), LVS passed, 0 router violations, 0 opens of 51,100 nets | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.86% lines, 99.62% branches; 100% and 95% | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.86% lines, 99.62% branches; 100% and 100% (release run; 95% in r15's sign-off, before the overlapped accesses) | met |
 
 Workload power is 85.22 mW in r15, of which 62.57 mW is SRAM: the
 macros' typical Liberty power (28.57 mW) plus 34 mW that the sign-off
@@ -91,8 +93,11 @@ check, timing in both modes at SS, TT and FF under the clock window,
 equivalence, gate-level simulation, DRC, LVS, IR drop, power and its
 ratios, the SLVT share, clock and signal slew with margin, port skew with
 margin, the clk_cfg to clk_core match (+1.4 ps at SS, -1.8 ps at FF, limit
-30 ps), the hand-off views and the views check, and the eight release
-faults.
+30 ps), the hand-off views and the views check, the eight release faults, and
+the current draw's mutant 110 (the clk_cfg reset synchronizer output stuck
+at 1, which after synthesis holds only the AXI4-Lite ready registers at 1),
+caught since the csr run offers overlapped register accesses (r15 record,
+section 7).
 
 Open:
 - The hold cells (8,535, 16.9% of the cells, 82% of them on scan links)
@@ -101,10 +106,7 @@ Open:
   times the pair and compares the GDS with the LEF.
 - Power and IR drop are estimates on the typical-only SRAM views.
 - Mutant 97 of an earlier draw survives; it is an equivalent mutant
-  (reason in the r05 record). The current draw's survivor 110 (the
-  clk_cfg reset synchronizer output stuck at 1, which after synthesis
-  holds only the AXI4-Lite ready registers at 1) is caught since the csr
-  run offers overlapped register accesses (r15 record, section 7).
+  (reason in the r05 record).
 
 RTL freeze was declared at commit b059181 (39,254 cells). Two RTL changes
 followed, each with a reason from a report or a failing check: the idle
@@ -122,8 +124,9 @@ reference model's self-test, the function checks of the sign-off command
 and the flow through placement with its constraint checks, the early sign-off
 run and the floorplan check. `.ci/run` runs the function checks and the flow
 side by side (`make -j2`, half of the machine's threads each). Through
-`.ci/run` with an empty HOME it passed on a clean checkout of f63fa68 in
-17 min 22 s (fifteen threads, two jobs of seven).
+`.ci/run` with an empty HOME it passed on a clean checkout of 596950c in
+11 min 38 s (fifteen threads, two jobs of seven; the release run's last
+fault ran beside it for its first minutes).
 
 Release targets: `make release` runs the sign-off command with
 `--release` on the build of `make signoff` (every check plus the eight

@@ -95,7 +95,7 @@ module vqe #(
     .cfg_reset    (cfg_reset),
     .clk_core     (clk_core),
     .core_reset   (core_reset),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .cfg_awvalid  (cfg_awvalid),
     .cfg_awready  (cfg_awready),
     .cfg_awaddr   (cfg_awaddr),
@@ -158,7 +158,7 @@ module vqe #(
   vqe_index #(.LANES(LANES)) u_index (
     .clk              (clk_core),
     .reset            (core_reset),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .idx_tvalid       (idx_tvalid),
     .idx_tready       (idx_tready),
     .idx_tdata        (idx_tdata),
@@ -205,7 +205,7 @@ module vqe #(
   vqe_load u_load (
     .clk             (clk_core),
     .reset           (core_reset),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .ld_tvalid       (ld_tvalid),
     .ld_tready       (ld_tready),
     .ld_tdata        (ld_tdata),
@@ -262,7 +262,7 @@ module vqe #(
   vqe_gather #(.LANES(LANES)) u_gather (
     .clk             (clk_core),
     .reset           (core_reset),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .row_start       (row_start),
     .row_mask        (row_mask),
     .head_valid      (head_valid),
@@ -301,7 +301,7 @@ module vqe #(
   vqe_actbuf u_actbuf (
     .clk              (clk_core),
     .reset            (core_reset),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .row_start        (row_start),
     .row_act_sel      (row_act_sel),
     .act_request      (act_request),
@@ -335,7 +335,7 @@ module vqe #(
     vqe_lane u_lane (
       .clk           (clk_core),
       .reset         (core_reset),
-      .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .issue         (issue_lane[lane]),
       .weights       (issue_weights[lane]),
       .activations   (WEST ? slice_west : slice_east),
@@ -363,7 +363,7 @@ module vqe #(
   vqe_scale_acc #(.LANES(LANES)) u_scale_acc (
     .clk           (clk_core),
     .reset         (core_reset),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .group_valid   (group_valid),
     .group_sum     (group_sum),
     .group_nan     (group_nan),
@@ -381,7 +381,7 @@ module vqe #(
   vqe_result #(.LANES(LANES)) u_result (
     .clk         (clk_core),
     .reset       (core_reset),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .result_write(result_write),
     .result_value(result_value),
     .result_lane (result_lane),
@@ -403,7 +403,7 @@ module vqe #(
   // --------------------------------------------------------------------------
   vqe_ring u_ring (
     .clk          (clk_core),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .ring_in_data (ring_in_data),
     .ring_in_side (ring_in_side),
     .ring_out_data(ring_out_data),

@@ -6,7 +6,7 @@
 module vqe_actbuf (
   input  logic         clk,
   input  logic         reset,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         row_start,
   input  logic         row_act_sel,
@@ -74,7 +74,7 @@ module vqe_actbuf (
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (act_request),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(row_clock)
     );
 
@@ -238,14 +238,14 @@ module vqe_actbuf (
     vqe_clock_gate u_low_gate (
       .clk      (clk),
       .enable   (capture & flight_low_q),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(low_gclk)
     );
 
     vqe_clock_gate u_high_gate (
       .clk      (clk),
       .enable   (capture & (~flight_low_q | flight_two_q)),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(high_gclk)
     );
 
@@ -314,14 +314,14 @@ module vqe_actbuf (
   vqe_clock_gate u_west_gate (
     .clk      (clk),
     .enable   (slice_load),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(west_gclk)
   );
 
   vqe_clock_gate u_east_gate (
     .clk      (clk),
     .enable   (slice_load),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(east_gclk)
   );
 

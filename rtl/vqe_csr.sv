@@ -10,7 +10,7 @@ module vqe_csr #(
   input  logic        cfg_reset,
   input  logic        clk_core,
   input  logic        core_reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        cfg_awvalid,
   output logic        cfg_awready,
@@ -82,7 +82,7 @@ module vqe_csr #(
     vqe_clock_gate u_gate (
       .clk      (clk_core),
       .enable   (counter_event[c] | core_reset),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -233,7 +233,7 @@ module vqe_csr #(
   vqe_clock_gate u_read_gate (
     .clk      (clk_cfg),
     .enable   (read_take),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(read_gclk)
   );
 

@@ -8,7 +8,7 @@ module vqe_fp32_add #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [31:0]          in_a,
   input  logic [31:0]          in_b,
@@ -53,14 +53,14 @@ module vqe_fp32_add #(
   vqe_clock_gate u_compare_a_gate (
     .clk      (clk),
     .enable   (in_valid),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(compare_a_clock)
   );
 
   vqe_clock_gate u_compare_b_gate (
     .clk      (clk),
     .enable   (in_valid),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(compare_b_clock)
   );
 
@@ -129,14 +129,14 @@ module vqe_fp32_add #(
   vqe_clock_gate u_align_far_gate (
     .clk      (clk),
     .enable   (compare_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(align_far_clock)
   );
 
   vqe_clock_gate u_align_near_gate (
     .clk      (clk),
     .enable   (compare_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(align_near_clock)
   );
 
@@ -193,14 +193,14 @@ module vqe_fp32_add #(
   vqe_clock_gate u_total_far_gate (
     .clk      (clk),
     .enable   (align_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(total_far_clock)
   );
 
   vqe_clock_gate u_total_near_gate (
     .clk      (clk),
     .enable   (align_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(total_near_clock)
   );
 

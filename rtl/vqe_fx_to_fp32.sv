@@ -8,7 +8,7 @@ module vqe_fx_to_fp32 #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [41:0]          in_value,
   input  logic [7:0]           in_scale,
@@ -57,7 +57,7 @@ module vqe_fx_to_fp32 #(
   vqe_clock_gate u_coarse_gate (
     .clk      (clk),
     .enable   (in_valid),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(coarse_clock)
   );
 
@@ -99,7 +99,7 @@ module vqe_fx_to_fp32 #(
   vqe_clock_gate u_normal_gate (
     .clk      (clk),
     .enable   (coarse_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(normal_clock)
   );
 
@@ -144,7 +144,7 @@ module vqe_fx_to_fp32 #(
   vqe_clock_gate u_round_gate (
     .clk      (clk),
     .enable   (normal_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(round_clock)
   );
 
@@ -182,7 +182,7 @@ module vqe_fx_to_fp32 #(
   vqe_clock_gate u_output_gate (
     .clk      (clk),
     .enable   (round_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(output_clock)
   );
 

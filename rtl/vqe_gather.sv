@@ -8,7 +8,7 @@ module vqe_gather #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic                   row_start,
   input  logic [LANES-1:0]       row_mask,
@@ -75,7 +75,7 @@ module vqe_gather #(
   vqe_clock_gate u_mask_gate (
     .clk      (clk),
     .enable   (reset | row_start | row_done),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(mask_clock)
   );
 
@@ -151,7 +151,7 @@ module vqe_gather #(
   vqe_clock_gate u_bank_row_gate (
     .clk      (clk),
     .enable   (|bank_request),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(bank_row_clock)
   );
 
@@ -281,7 +281,7 @@ module vqe_gather #(
       vqe_clock_gate u_gate (
         .clk      (clk),
         .enable   (slot_load[slot]),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(slot_clock)
       );
 
@@ -312,7 +312,7 @@ module vqe_gather #(
     vqe_clock_gate u_flags_gate (
       .clk      (clk),
       .enable   (data_valid_q),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(flags_clock)
     );
 

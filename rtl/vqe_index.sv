@@ -8,7 +8,7 @@ module vqe_index #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   input  logic                  idx_tvalid,
   output logic                  idx_tready,
@@ -104,7 +104,7 @@ module vqe_index #(
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (skid_push & (skid_tail == 1'(entry))),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
 
@@ -331,7 +331,7 @@ module vqe_index #(
       vqe_clock_gate u_gate (
         .clk      (clk),
         .enable   (lane_write[lane] & (write_ptr == 3'(entry))),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(entry_clock)
       );
 
@@ -418,7 +418,7 @@ module vqe_index #(
       vqe_clock_gate u_gate (
         .clk      (clk),
         .enable   (scale_write[lane] & (scale_write_ptr == 3'(entry))),
-        .test_mode(test_mode),
+        .scan_en  (scan_en),
         .gated_clk(entry_clock)
       );
 

@@ -6,7 +6,7 @@
 module vqe_lane (
   input  logic        clk,
   input  logic        reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic [63:0] weights,
   input  logic [63:0] activations,
@@ -50,14 +50,14 @@ module vqe_lane (
   vqe_clock_gate u_weight_gate (
     .clk      (clk),
     .enable   (issue),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(weight_clock)
   );
 
   vqe_clock_gate u_activation_gate (
     .clk      (clk),
     .enable   (issue),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(activation_clock)
   );
 
@@ -125,7 +125,7 @@ module vqe_lane (
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (operand_valid_q),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -201,14 +201,14 @@ module vqe_lane (
   vqe_clock_gate u_tree_sum_gate (
     .clk      (clk),
     .enable   (product_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(tree_sum_clock)
   );
 
   vqe_clock_gate u_tree_carry_gate (
     .clk      (clk),
     .enable   (product_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(tree_carry_clock)
   );
 
@@ -249,7 +249,7 @@ module vqe_lane (
   vqe_clock_gate u_group_gate (
     .clk      (clk),
     .enable   (tree_valid_q),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(group_clock)
   );
 

@@ -6,7 +6,7 @@
 module vqe_load (
   input  logic         clk,
   input  logic         reset,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         ld_tvalid,
   output logic         ld_tready,
@@ -117,14 +117,14 @@ module vqe_load (
     vqe_clock_gate u_head_gate (
       .clk      (clk),
       .enable   (head_load),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(head_gclk)
     );
 
     vqe_clock_gate u_spare_gate (
       .clk      (clk),
       .enable   (spare_load),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(spare_gclk)
     );
 
@@ -233,7 +233,7 @@ module vqe_load (
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (accepted),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 

@@ -8,7 +8,7 @@ module vqe_result #(
 ) (
   input  logic        clk,
   input  logic        reset,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        result_write,
   input  logic [31:0] result_value,
@@ -56,7 +56,7 @@ module vqe_result #(
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (result_write & (write_pointer_q == 3'(e))),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -108,7 +108,7 @@ module vqe_result #(
   vqe_clock_gate u_row_gate (
     .clk      (clk),
     .enable   ((pop & entry_last[read_pointer_q]) | reset),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(row_gclk)
   );
 

@@ -5,7 +5,7 @@
 
 module vqe_ring (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [255:0] ring_in_data,
   input  logic [15:0]  ring_in_side,
   output logic [255:0] ring_out_data,
@@ -34,7 +34,7 @@ module vqe_ring (
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (ring_in[16*g +: 16] != stage_q),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -58,7 +58,7 @@ module vqe_ring (
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (first_q[LOW +: WIDTH] != stage_q),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 

@@ -8,7 +8,7 @@ module vqe_scale_acc #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic [LANES-1:0]       group_valid,
   input  logic [LANES-1:0][41:0] group_sum,
   input  logic [LANES-1:0]       group_nan,
@@ -44,7 +44,7 @@ module vqe_scale_acc #(
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (group_valid[lane]),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -123,7 +123,7 @@ module vqe_scale_acc #(
   vqe_clock_gate u_read_gate (
     .clk      (clk),
     .enable   (|pick),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(read_clock)
   );
 
@@ -149,7 +149,7 @@ module vqe_scale_acc #(
   vqe_fx_to_fp32 #(.TAG_WIDTH(TAG_WIDTH)) u_convert (
     .clk      (clk),
     .reset    (reset),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .in_valid (read_valid_q),
     .in_value (read_sum_q),
     .in_scale (read_scale_q),
@@ -187,7 +187,7 @@ module vqe_scale_acc #(
   vqe_fp32_add #(.TAG_WIDTH(TAG_WIDTH)) u_add (
     .clk      (clk),
     .reset    (reset),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .in_valid (convert_valid),
     .in_a     (convert_value),
     .in_b     (accumulator_read),
@@ -207,7 +207,7 @@ module vqe_scale_acc #(
     vqe_clock_gate u_gate (
       .clk      (clk),
       .enable   (write),
-      .test_mode(test_mode),
+      .scan_en  (scan_en),
       .gated_clk(gclk)
     );
 
@@ -237,7 +237,7 @@ module vqe_scale_acc #(
   vqe_clock_gate u_result_gate (
     .clk      (clk),
     .enable   (result_load),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .gated_clk(result_clock)
   );
 

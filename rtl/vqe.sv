@@ -87,7 +87,7 @@ module vqe #(
   logic        ev_row_error;
   logic        ev_load_done;
   logic        ev_load_error;
-  logic        core_busy;
+  logic        busy;
   logic [2:0]  load_open;
 
   vqe_csr #(.LANES(LANES)) u_csr (
@@ -121,21 +121,22 @@ module vqe #(
     .ev_row_error (ev_row_error),
     .ev_load_done (ev_load_done),
     .ev_load_error(ev_load_error),
-    .core_busy    (core_busy),
+    .busy         (busy),
     .load_open    (load_open)
   );
 
   // --------------------------------------------------------------------------
   // Index unit
   // --------------------------------------------------------------------------
-  logic             row_request;
-  logic             row_request_act;
-  logic             row_block_all;
-  logic [1:0]       row_block_act;
+  logic [2:0][1:0]  load_taken;
+  logic [2:0][1:0]  load_done;
+  logic [1:0][1:0]  rows_taken;
+  logic [1:0][1:0]  rows_left;
   logic             row_start;
   logic [LANES-1:0] row_mask;
   logic             row_act_sel;
   logic             row_open;
+  logic             index_busy;
   logic             lane_fifos_empty;
   logic             row_done;
 
@@ -164,14 +165,15 @@ module vqe #(
     .idx_tdata        (idx_tdata),
     .idx_tlast        (idx_tlast),
     .lane_enable      (lane_enable[LANES-1:0]),
-    .row_request      (row_request),
-    .row_request_act  (row_request_act),
-    .row_block_all    (row_block_all),
-    .row_block_act    (row_block_act),
+    .load_taken       (load_taken),
+    .load_done        (load_done),
+    .rows_taken       (rows_taken),
+    .rows_left        (rows_left),
     .row_start        (row_start),
     .row_mask         (row_mask),
     .row_act_sel      (row_act_sel),
     .row_open         (row_open),
+    .index_busy       (index_busy),
     .lane_fifos_empty (lane_fifos_empty),
     .row_done         (row_done),
     .head_valid       (head_valid),
@@ -194,8 +196,10 @@ module vqe #(
   // --------------------------------------------------------------------------
   // Load unit and interlock
   // --------------------------------------------------------------------------
-  logic         gather_idle;
+  logic         reads_idle;
+  logic         gather_busy;
   logic [1:0]   act_rows_pending;
+  logic         load_busy;
 
   logic         load_write;
   logic [1:0]   load_target;
@@ -211,20 +215,20 @@ module vqe #(
     .ld_tdata        (ld_tdata),
     .ld_tlast        (ld_tlast),
     .load_select     (load_select),
-    .row_request     (row_request),
-    .row_request_act (row_request_act),
-    .row_start       (row_start),
+    .rows_taken      (rows_taken),
+    .rows_left       (rows_left),
     .row_open        (row_open),
     .lane_fifos_empty(lane_fifos_empty),
-    .gather_idle     (gather_idle),
+    .reads_idle      (reads_idle),
     .act_rows_pending(act_rows_pending),
-    .row_block_all   (row_block_all),
-    .row_block_act   (row_block_act),
+    .load_taken      (load_taken),
+    .load_done       (load_done),
     .load_write      (load_write),
     .load_target     (load_target),
     .load_address    (load_address),
     .load_data       (load_data),
     .load_open       (load_open),
+    .load_busy       (load_busy),
     .ev_load_done    (ev_load_done),
     .ev_load_error   (ev_load_error)
   );
@@ -288,7 +292,8 @@ module vqe #(
     .issue_error     (issue_error),
     .issue_scale     (issue_scale),
     .row_done        (row_done),
-    .gather_idle     (gather_idle),
+    .reads_idle      (reads_idle),
+    .gather_busy     (gather_busy),
     .ev_issue        (ev_issue)
   );
 
@@ -396,7 +401,9 @@ module vqe #(
     .ev_row_done (ev_row_done)
   );
 
-  assign core_busy = row_open | ~lane_fifos_empty | ~gather_idle | result_busy;
+  // BUSY covers every row from its first beat's handshake to its last
+  // result, and every transfer from its first beat to its last write.
+  assign busy = index_busy | gather_busy | result_busy | load_busy;
 
   // --------------------------------------------------------------------------
   // Activation ring pass-through

@@ -41,7 +41,7 @@ module vqe_csr #(
   input  logic        ev_row_error,
   input  logic        ev_load_done,
   input  logic        ev_load_error,
-  input  logic        core_busy,
+  input  logic        busy,
   input  logic [2:0]  load_open
 );
 
@@ -57,11 +57,9 @@ module vqe_csr #(
   // --------------------------------------------------------------------------
   // Event counters (clk_core)
   // --------------------------------------------------------------------------
-  logic                      busy;
   logic [COUNTERS-1:0]       counter_event;
   logic [COUNTERS-1:0][31:0] counter_value;
 
-  assign busy = core_busy | (|load_open);
 
   assign counter_event = {busy, ev_load_done, ev_row_error | ev_load_error, ev_row_done, ev_issue, ev_beat};
 
@@ -184,8 +182,10 @@ module vqe_csr #(
     end
   end
 
-  assign lane_enable = lane_enable_q;
-  assign load_select = load_select_q;
+  // The core sees the reset values from the cycle in which the domain
+  // enters reset, one clk_cfg edge before the registers take them.
+  assign lane_enable = cfg_reset ? LANE_MASK : lane_enable_q;
+  assign load_select = cfg_reset ? 2'b00 : load_select_q;
 
   // --------------------------------------------------------------------------
   // Read channel

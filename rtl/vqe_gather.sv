@@ -41,7 +41,8 @@ module vqe_gather #(
   output logic [LANES-1:0][7:0]  issue_scale,
 
   output logic                   row_done,
-  output logic                   gather_idle,
+  output logic                   reads_idle,
+  output logic                   gather_busy,
   output logic                   ev_issue
 );
 
@@ -359,6 +360,9 @@ module vqe_gather #(
   // --------------------------------------------------------------------------
   // Idle
   // --------------------------------------------------------------------------
-  assign gather_idle = ~|head_valid & ~|bank_read & ~|data_valid;
+  // A codebook load waits only for reads. A row keeps the block busy until
+  // its last codeword issues, realignment slots included.
+  assign reads_idle  = ~|head_valid & ~|bank_read & ~|data_valid;
+  assign gather_busy = mask_count != 4'd0;
 
 endmodule

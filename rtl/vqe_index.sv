@@ -20,14 +20,16 @@ module vqe_index #(
 
   input  logic [LANES-1:0]      lane_enable,
 
-  output logic                  row_request,
-  output logic                  row_request_act,
-  input  logic                  row_block_all,
-  input  logic [1:0]            row_block_act,
+  input  logic [2:0][1:0]       load_taken,
+  input  logic [2:0][1:0]       load_done,
+  output logic [1:0][1:0]       rows_taken,
+  output logic [1:0][1:0]       rows_left,
+
   output logic                  row_start,
   output logic [LANES-1:0]      row_mask,
   output logic                  row_act_sel,
   output logic                  row_open,
+  output logic                  index_busy,
   output logic                  lane_fifos_empty,
   input  logic                  row_done,
 
@@ -51,8 +53,10 @@ module vqe_index #(
   output logic                  ev_row_error
 );
 
-  // Skid entries keep tlast, the control fields and one index per lane.
-  localparam int BEAT_BITS = 10 * LANES + 13;
+  // Skid entries keep tlast, the control fields and one index per lane, and
+  // the lane mask and load counts of the handshake cycle for first beats.
+  localparam int BEAT_BITS   = 10 * LANES + 13 + LANES + 6;
+  localparam int SCALE_SLOTS = 9;
 
   // --------------------------------------------------------------------------
   // Skid buffer
@@ -73,7 +77,7 @@ module vqe_index #(
 
   assign idx_tready     = ready_q & ~reset;
   assign port_handshake = idx_tvalid & idx_tready;
-  assign port_beat      = {idx_tlast, idx_tdata[51:40], idx_tdata[10*LANES-1:0]};
+  assign port_beat      = {load_taken, lane_enable, idx_tlast, idx_tdata[51:40], idx_tdata[10*LANES-1:0]};
 
   // Every beat is registered before acceptance, because the port arrives
   // late and the acceptance logic is deep. This costs one cycle of latency.
@@ -116,19 +120,54 @@ module vqe_index #(
   end
 
   // --------------------------------------------------------------------------
+  // Rows taken at the port
+  // --------------------------------------------------------------------------
+  // Rows and loads are ordered by the handshakes of their first beats. The
+  // load unit snapshots rows_taken, which counts a first beat of this cycle,
+  // so a row and a load taken together resolve with the row first.
+  logic            port_in_row_q;
+  logic [1:0]      port_row;
+  logic [1:0][1:0] rows_taken_q;
+  logic [1:0][1:0] rows_left_q;
+
+  assign port_row = {2{port_handshake & ~port_in_row_q}} & {idx_tdata[51], ~idx_tdata[51]};
+
+  always_comb begin
+    for (int act = 0; act < 2; act++) begin
+      rows_taken[act] = rows_taken_q[act] + 2'(port_row[act]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_in_row_q <= 1'b0;
+      rows_taken_q  <= '0;
+    end else begin
+      if (port_handshake) begin
+        port_in_row_q <= ~idx_tlast;
+      end
+      rows_taken_q <= rows_taken;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Beat fields
   // --------------------------------------------------------------------------
-  logic [7:0] beat_scale;
-  logic [1:0] beat_scale_lane;
-  logic       beat_scale_valid;
-  logic       beat_act_sel;
-  logic       beat_last;
+  logic [7:0]       beat_scale;
+  logic [1:0]       beat_scale_lane;
+  logic             beat_scale_valid;
+  logic             beat_act_sel;
+  logic             beat_last;
+  logic [LANES-1:0] beat_lanes;
+  logic [2:0][1:0]  beat_loads;
 
   assign beat_scale       = beat[10*LANES +: 8];
   assign beat_scale_lane  = beat[10*LANES+8 +: 2];
   assign beat_scale_valid = beat[10*LANES+10];
   assign beat_act_sel     = beat[10*LANES+11];
   assign beat_last        = beat[10*LANES+12];
+  assign beat_lanes       = beat[10*LANES+13 +: LANES];
+  assign beat_loads       = beat[11*LANES+13 +: 6];
 
   // --------------------------------------------------------------------------
   // Row state
@@ -151,8 +190,8 @@ module vqe_index #(
   logic             rows_full;
 
   assign first      = ~in_row_q;
-  assign mask       = first ? lane_enable : mask_q;
-  assign discard    = first ? ~|lane_enable : discard_q;
+  assign mask       = first ? beat_lanes : mask_q;
+  assign discard    = first ? ~|beat_lanes : discard_q;
   assign group_end  = &beat_count[1:0];
   assign beat_limit = &beat_count;
   assign row_last   = beat_last | beat_limit;
@@ -162,21 +201,28 @@ module vqe_index #(
   // --------------------------------------------------------------------------
   // Acceptance
   // --------------------------------------------------------------------------
+  // A first beat waits for every load that was taken before it on its
+  // resources: the codebook and the row's buffer. Those loads have not
+  // finished while their counts differ from the counts of finished loads.
   // Acceptance is settled for both act_sel values in parallel, so the skid
   // output only drives the final select.
   logic [LANES-1:0] lane_full;
   logic [LANES-1:0] scale_full;
   logic             space_ok;
+  logic             load_ahead_all;
+  logic [1:0]       load_ahead_act;
   logic [1:0]       accept_for;
   logic             written;
   logic [LANES-1:0] lane_write;
 
-  assign space_ok = &(~mask | ~(lane_full | scale_full));
+  assign space_ok       = &(~mask | ~(lane_full | scale_full));
+  assign load_ahead_all = beat_loads[0] != load_done[0];
 
   always_comb begin
     for (int act = 0; act < 2; act++) begin
-      accept_for[act] = (discard | space_ok)
-                      & (~first | (~row_block_all & ~row_block_act[act] & (discard | ~rows_full)));
+      load_ahead_act[act] = beat_loads[1+act] != load_done[1+act];
+      accept_for[act]     = (discard | space_ok)
+                          & (~first | (~load_ahead_all & ~load_ahead_act[act] & (discard | ~rows_full)));
     end
   end
 
@@ -185,11 +231,9 @@ module vqe_index #(
 
   assign lane_write = {LANES{written}} & mask;
 
-  assign row_request     = beat_valid & first & ~discard & space_ok & ~rows_full;
-  assign row_request_act = beat_act_sel;
-  assign row_start       = written & first;
-  assign row_mask        = lane_enable;
-  assign row_act_sel     = beat_act_sel;
+  assign row_start   = written & first;
+  assign row_mask    = beat_lanes;
+  assign row_act_sel = beat_act_sel;
 
   // --------------------------------------------------------------------------
   // Scale checks
@@ -273,7 +317,7 @@ module vqe_index #(
         discard_q <= ~beat_last & (discard | beat_limit);
       end
       if (take & first) begin
-        mask_q    <= lane_enable;
+        mask_q    <= beat_lanes;
         act_sel_q <= beat_act_sel;
       end
       if (written) begin
@@ -284,7 +328,19 @@ module vqe_index #(
     end
   end
 
-  assign row_open = in_row_q;
+  // Rows leave the skid buffer in order, so the load unit compares these
+  // counts with its snapshots of rows_taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rows_left_q <= '0;
+    end else if (take & first) begin
+      rows_left_q[beat_act_sel] <= rows_left_q[beat_act_sel] + 2'd1;
+    end
+  end
+
+  assign rows_left  = rows_left_q;
+  assign row_open   = in_row_q;
+  assign index_busy = beat_valid | in_row_q;
 
   assign act_request       = written;
   assign act_request_sel   = first ? beat_act_sel : act_sel_q;
@@ -297,7 +353,7 @@ module vqe_index #(
       ev_beat      <= 1'b0;
       ev_row_error <= 1'b0;
     end else begin
-      ev_beat      <= take;
+      ev_beat      <= port_handshake;
       ev_row_error <= written & entry_error;
     end
   end
@@ -375,24 +431,25 @@ module vqe_index #(
     // The write slot is read_ptr + scale_count, so surplus scales are
     // removed by lowering the count. A row's last beat always leaves the
     // lane with one scale per group, which moves the count by 1 - lead.
-    logic [2:0]      scale_count;
-    logic [2:0]      scale_read_ptr;
-    logic [3:0]      scale_tail;
-    logic [2:0]      scale_write_ptr;
-    logic [2:0]      count_kept;
-    logic [2:0]      count_row_end;
-    logic [2:0]      count_next;
-    logic [2:0]      lead_next;
-    logic [5:0][7:0] scale_slot;
-    logic [7:0]      scale_in;
+    logic [3:0]                  scale_count;
+    logic [3:0]                  scale_read_ptr;
+    logic [4:0]                  scale_tail;
+    logic [3:0]                  scale_write_ptr;
+    logic [3:0]                  count_kept;
+    logic [3:0]                  count_row_end;
+    logic [3:0]                  count_next;
+    logic [2:0]                  lead_next;
+    logic [SCALE_SLOTS-1:0][7:0] scale_slot;
+    logic [7:0]                  scale_in;
 
-    assign scale_tail      = 4'(scale_read_ptr) + 4'(scale_count);
-    assign scale_write_ptr = (scale_tail >= 4'd6) ? 3'(scale_tail - 4'd6) : scale_tail[2:0];
+    assign scale_tail      = 5'(scale_read_ptr) + 5'(scale_count);
+    assign scale_write_ptr = (scale_tail >= 5'(SCALE_SLOTS)) ? 4'(scale_tail - 5'(SCALE_SLOTS))
+                                                             : scale_tail[3:0];
     assign scale_in        = scale_take[lane] ? beat_scale : 8'hFF;
 
     // Count and lead candidates come from flops, the beat only selects.
-    assign count_kept    = scale_count - 3'(scale_pop[lane]);
-    assign count_row_end = count_kept + 3'd1 - scale_lead[lane];
+    assign count_kept    = scale_count - 4'(scale_pop[lane]);
+    assign count_row_end = count_kept + 4'd1 - 4'(scale_lead[lane]);
 
     always_comb begin
       if (~lane_write[lane]) begin
@@ -402,22 +459,22 @@ module vqe_index #(
         count_next = count_row_end;
         lead_next  = 3'd0;
       end else begin
-        count_next = count_kept + 3'(scale_write[lane]);
+        count_next = count_kept + 4'(scale_write[lane]);
         lead_next  = scale_lead[lane] + 3'(scale_write[lane]) - 3'(group_last);
       end
     end
 
-    assign scale_full[lane]      = (scale_count == 3'd6);
-    assign scale_available[lane] = (scale_count != 3'd0);
+    assign scale_full[lane]      = (scale_count == 4'(SCALE_SLOTS));
+    assign scale_available[lane] = (scale_count != 4'd0);
     assign scale_head[lane]      = scale_slot[scale_read_ptr];
 
-    for (genvar entry = 0; entry < 6; entry++) begin : g_scale
+    for (genvar entry = 0; entry < SCALE_SLOTS; entry++) begin : g_scale
       logic       entry_clock;
       logic [7:0] entry_q;
 
       vqe_clock_gate u_gate (
         .clk      (clk),
-        .enable   (scale_write[lane] & (scale_write_ptr == 3'(entry))),
+        .enable   (scale_write[lane] & (scale_write_ptr == 4'(entry))),
         .scan_en  (scan_en),
         .gated_clk(entry_clock)
       );
@@ -431,14 +488,14 @@ module vqe_index #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        scale_count      <= 3'd0;
-        scale_read_ptr   <= 3'd0;
+        scale_count      <= 4'd0;
+        scale_read_ptr   <= 4'd0;
         scale_lead[lane] <= 3'd0;
       end else begin
         scale_count      <= count_next;
         scale_lead[lane] <= lead_next;
         if (scale_pop[lane]) begin
-          scale_read_ptr <= (scale_read_ptr == 3'd5) ? 3'd0 : scale_read_ptr + 3'd1;
+          scale_read_ptr <= (scale_read_ptr == 4'(SCALE_SLOTS - 1)) ? 4'd0 : scale_read_ptr + 4'd1;
         end
       end
     end

@@ -94,6 +94,9 @@ Bits         Field            Meaning
 63:52        reserved         Ignored
 ===========  ===============  ================================================
 
+With ``LANES`` = 3, ``index[3]`` is ignored and lane 3 lies outside every mask
+(section 6.1).
+
 3.2 Rows
 --------
 
@@ -102,10 +105,11 @@ A row is the sequence of beats up to and including the beat with
 are numbered j = 0, 1, ... within the row, and group g holds beats 4g to 4g+3.
 
 The row's lane mask is the value of CTRL.LANE_ENABLE when the row's first beat
-is taken, and the row's buffer is ``act_sel`` of its first beat. A change of
-LANE_ENABLE therefore applies from the next row whose first beat is taken after
-the write's response. The ``index`` field of a lane outside the mask is
-ignored.
+is taken, and the row's buffer is ``act_sel`` of its first beat. A write of
+LANE_ENABLE applies to every row whose first beat is taken after ``cfg_bvalid``
+of the write has risen. A row taken earlier uses the old value, even while its
+first beat waits inside the block. The ``index`` field of a lane outside the
+mask is ignored.
 
 Beat j multiplies, for every lane L of the mask, codeword ``index[L]`` with
 activations 8j to 8j+7 of the row's buffer. Weight i of the codeword (bits
@@ -136,7 +140,10 @@ Length not a multiple of four                   The last group is short.
 More than 512 beats                             Beat 511 ends the row. Further
                                                 beats up to and including the
                                                 one with ``idx_tlast`` are taken
-                                                and discarded.
+                                                and discarded. The row stays
+                                                open, for BUSY and for the
+                                                codebook condition of section
+                                                5.3, until that beat is taken.
 A scale more than four groups early             The scale is discarded.
 A scale for a lane outside the mask             The scale is discarded.
 No scale for lane L by the last beat of group   Lane L's group g gets a NaN
@@ -148,7 +155,8 @@ groups                                          discarded.
 ==============================================  ===============================
 
 A row that starts while LANE_ENABLE is zero is taken and discarded. It gives
-no result, does not count as a row and does not increment ERROR_COUNT.
+no result, does not count as a row and does not increment ERROR_COUNT. It
+sets BUSY while it is open.
 
 3.5 Flow control
 ----------------
@@ -157,9 +165,9 @@ no result, does not count as a row and does not increment ERROR_COUNT.
 so ``idx_tready`` can fall one cycle after a beat that cannot move on. A beat
 that is held waits in the skid buffer and is never dropped. The block holds
 beats back (and ``idx_tready`` eventually falls) in the following cases:
-a lane FIFO or scale FIFO is full, eight rows are in progress, a codebook load
-is open or waiting, or the next row's buffer has a load open or waiting
-(section 5.3).
+a lane FIFO or scale FIFO is full, eight rows are in progress, or a load
+taken before the next row's first beat, to the codebook or to that row's
+buffer, has not finished (section 5.3).
 
 4. Result stream
 ================
@@ -192,8 +200,10 @@ finishing but never loses a result.
 The load stream is a 128-bit AXI4-Stream slave. A transfer is the sequence of
 beats up to and including the beat with ``ld_tlast``. Its target is
 CTRL.LOAD_SELECT as sampled in the cycle in which the transfer's first beat is
-taken at the port (the ``ld_tvalid`` and ``ld_tready`` handshake). A change of
-LOAD_SELECT after that handshake applies to the next transfer.
+taken at the port (the ``ld_tvalid`` and ``ld_tready`` handshake). A write of
+LOAD_SELECT applies to every transfer whose first beat is taken after
+``cfg_bvalid`` of the write has risen. A transfer taken earlier uses the old
+value.
 
 ========  ===========  =======================================================
 Target    LOAD_SELECT  Beat k writes
@@ -208,8 +218,8 @@ act1      10 or 11     as act0
 Each transfer writes from the start of its target. A shorter transfer leaves
 the rest of the target unchanged. Beats past the end of the target (beat 512 of
 a codebook transfer, beat 256 of an activation transfer, and any later beat)
-are taken and discarded, and the transfer increments ERROR_COUNT once. Every
-finished transfer increments LOAD_COUNT.
+are taken and discarded, and the transfer increments ERROR_COUNT once, with
+its last beat. Every finished transfer increments LOAD_COUNT.
 
 5.2 Memories
 ------------
@@ -222,8 +232,11 @@ and are kept through either reset.
 5.3 Loads against rows
 ----------------------
 
-Loads and rows meet on the codebook and on each activation buffer. Their order
-is fixed by the following rules.
+Loads and rows meet on the codebook and on each activation buffer. They are
+ordered by the ``clk_core`` cycles in which their first beats are taken at the
+ports. A row taken before a load, or in the same cycle, reads the old contents
+of the load's target, and a row taken after it reads the new ones, wherever
+either first beat waits inside the block. The following rules hold.
 
 - A codebook transfer starts only when no row is open and no index of an
   earlier row waits to be read from the codebook. A row is open from its first
@@ -241,8 +254,9 @@ is fixed by the following rules.
   The load starts when that row has drained.
 
 A row therefore always sees either all of a transfer or none of it. A load
-to the codebook that waits behind a row does not let the next row start in the
-meantime, even if its first beat has already been taken into the skid buffer.
+to the codebook that waits behind a row does not let a row taken after it
+start in the meantime. A row whose first beat waits for lane space or for the
+row limit still goes ahead of every load taken after it.
 
 6. Register file
 ================
@@ -271,11 +285,23 @@ Address  Name            Access  Reset       Content
 0x20     ID              RO      0x56514501  Block identifier
 =======  ==============  ======  ==========  =================================
 
-Unused CTRL bits read as zero. BUSY is set while a row is open or in flight,
-a result waits or a load is open. A codeword position is issued when every
-lane of the row's mask moves one codeword into its multipliers, so
-ISSUE_COUNT divided by the elapsed ``clk_core`` cycles is the fraction of peak
-throughput.
+Unused CTRL bits read as zero. With ``LANES`` = 3, CTRL resets to
+0x00000007, LANE_ENABLE[3] reads 0 and has no effect, ``index[3]`` is
+ignored, and lane 3 lies outside every mask.
+
+BUSY is set while a row is open or in flight, a result waits or a load is
+open. Counted at the ports, a row keeps BUSY set from the cycle in which its
+first beat is taken until the cycle in which its last result is taken, and a
+transfer from the cycle in which its first beat is taken until its last beat
+has been written to memory, two cycles after that beat is taken when the
+transfer does not wait. A read of STATUS returns BUSY as it stood in the
+``clk_core`` cycle before the read was taken. A load-open bit rises when a
+transfer starts, after any wait of section 5.3, and falls after its last beat
+has been written.
+
+A codeword position is issued when every lane of the row's mask moves one
+codeword into its multipliers, so ISSUE_COUNT divided by the elapsed
+``clk_core`` cycles is the fraction of peak throughput.
 
 6.2 Access rules
 ----------------
@@ -286,8 +312,12 @@ throughput.
 - A read or write of an address not in the table, or not a multiple of four,
   gets SLVERR (``resp`` = 2'b10) and a read returns 0. Such a write changes
   nothing. A write to a read-only register is ignored with OKAY.
+- A write counts as accepted in the cycle in which the later of its AW and W
+  transfers is taken.
 - A read and a write to the same register accepted in the same cycle give the
   read the value before the write.
+- A read taken after ``cfg_bvalid`` of a write has risen returns the written
+  value. A read taken earlier may return either value.
 - Reads and writes are otherwise independent, and their relative order is
   free.
 
@@ -350,7 +380,9 @@ taken normally.
 
 A reset of ``clk_core`` empties every FIFO and pipeline, drops rows and loads
 in flight, and clears the counters and the row number. The register file keeps
-its contents and answers accesses throughout. The codebook and activation
+its contents and answers accesses throughout. A read of STATUS or of a counter
+taken two or more ``clk_core`` cycles after the core domain enters reset, and
+before it leaves reset, returns 0. The codebook and activation
 buffers keep their contents, apart from words that an interrupted load had
 written.
 
@@ -375,7 +407,8 @@ register five ``clk_core`` cycles after the cycle in which its beat is taken,
 which is the limit. Peak throughput is one codeword position a cycle,
 that is 8 x ``LANES`` = 32 weights a cycle. Sustained throughput on uniformly
 random indices, with full rows and an idle result port, is at least 75% of
-peak.
+peak, and on indices without bank conflicts it is one position a cycle. Both
+hold for every mask and every scale placement that section 3.3 allows.
 
 11. Test and scan
 =================

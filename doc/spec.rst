@@ -56,19 +56,29 @@ two SRAM macros.
 Index beats enter a two-entry skid buffer. ``idx_tready`` comes from a
 register, and every beat is registered in the skid buffer, so the port inputs
 reach only flops. Acceptance is decided where the skid output writes the
-FIFOs, one cycle after the handshake, from registers alone. A beat is written when every lane of the row's mask has lane
-FIFO space, the tagged lane has scale FIFO space, fewer than eight rows are
-outstanding, and no load blocks the row (section 2.5).
+FIFOs, one cycle after the handshake, from registers alone. A beat is written
+when every lane of the row's mask has lane FIFO space, the tagged lane has
+scale FIFO space, fewer than eight rows are outstanding, and no load taken
+before the row blocks it (section 2.5).
+
+The row mask is CTRL.LANE_ENABLE sampled at the port handshake of the row's
+first beat. Every skid entry stores the value of its handshake cycle, so a
+first beat that waits in the skid buffer keeps the mask of the cycle in which
+it was taken. A row with an empty mask is taken and discarded.
 
 Each lane has an eight-entry FIFO of codeword indices, each with group-end,
-row-end and error flags. The row mask is CTRL.LANE_ENABLE sampled when the
-row's first beat is written, and a row with an empty mask is taken and
-discarded. Each lane also has a six-entry scale FIFO, which holds the scale of
-the current group, four early scales and one more for the lag between
-acceptance and issue. A lane that has no scale by the last beat of a group is
-given a NaN scale (0xFF) in its place. The index unit marks every malformed
-row of the interface datasheet, section 3.4, with the error flag of its last
-entry.
+row-end and error flags, and a nine-entry scale FIFO. A scale is written when
+its beat is accepted and leaves when the last codeword of its group issues.
+When a lane accepts a beat of group g, it can hold the scales of groups up to
+g+4, since a scale may come four groups early. Up to 14 of its codewords
+can wait for issue at once, eight in the lane FIFO (the accepted one among
+them) and six between pop and issue (section 2.2). With the accepted beat
+first in its group, the oldest of them lies in group g-4. The FIFO therefore holds
+at most nine scales (groups g-4 to g+4), and in a well-formed row it never
+fills before the lane FIFO and the realignment window do. A lane that has no scale by the last beat
+of a group is given a NaN scale (0xFF) in its place. The index unit marks
+every malformed row of the interface datasheet, section 3.4, with the error
+flag of its last entry.
 
 2.2 Gather
 ----------
@@ -127,32 +137,46 @@ transfer writes address k of its target. Beats past the end of the target are
 taken and discarded, and the transfer counts one error.
 
 Loads and rows meet on the codebook and on each activation buffer. They are
-ordered in one place, the interlock in ``vqe_load``, which sees the index skid
-output and the load skid output in the same cycle. Its conditions are given in
-the following table, and the outcomes at the ports are those of the interface
-datasheet, section 5.3.
+ordered by the cycles in which their first beats are taken at the ports, and
+a row taken in the same cycle as a load goes first. Each side counts the
+other side's first beats at its port handshake, in 2-bit counters that wrap:
+
+- The load unit counts transfers taken, per resource, and transfers finished
+  (last beat written). Every index skid entry stores the taken counts of its
+  handshake cycle, before that cycle's load.
+- The index unit counts rows taken, per buffer, and rows that have left the
+  skid buffer. Every load skid entry stores the rows-taken counts of its
+  handshake cycle, including that cycle's row.
+
+A stored count that differs from the live finished or left count marks an
+earlier item that is still pending. At most three transfers and two rows can
+be pending, so two bits suffice. The conditions are given in the following
+table, and the outcomes at the ports are those of the interface datasheet,
+section 5.3.
 
 ==================  =================================  ==============================
-Resource            A load starts when                 New rows wait while
+Resource            A load starts when                 A row's first beat waits while
 ==================  =================================  ==============================
-Codebook            No row is open (from its first     A codebook transfer is open,
-                    beat to its last beat taken),      or a codebook first beat has
-                    every lane FIFO is empty, the      waited since an earlier cycle
-                    gather has no read in flight, and  (every index beat waits)
-                    no row starts in the same cycle
-``act0``, ``act1``  No row of that buffer has slices   A transfer to that buffer is
-                    left to read from the SRAM, and    open, or its first beat has
-                    no row of that buffer starts in    waited since an earlier cycle
-                    the same cycle                     (first beats of rows of that
-                                                       buffer wait)
+Codebook            Every row taken before or with     A codebook transfer taken
+                    it has left the index skid         before it has not finished
+                    buffer, no row is open (from its
+                    first beat to its last beat
+                    taken), every lane FIFO is empty
+                    and the gather has no read in
+                    flight
+``act0``, ``act1``  Every row of that buffer taken     A transfer to the row's buffer
+                    before or with it has left the     taken before it has not
+                    index skid buffer, and no row of   finished
+                    that buffer has slices left to
+                    read from the SRAM
 ==================  =================================  ==============================
 
-Because the waiting flags are registers, a row's first beat and a load's
-first beat that meet in one cycle resolve with the row first, and the row
-reads the old contents. A waiting load blocks only the start of new rows on its resource.
-The row in progress completes, so neither side can starve the other. The
-index skid buffer is not part of the codebook condition, because a first beat
-held there is itself waiting for the load.
+A row taken after a load never blocks it, since the row's first beat waits
+in the skid buffer for that load. A row's first beat that waits for lane
+space or for the row limit blocks every load taken after it on its
+resources. Rows and loads of unrelated resources pass each other. A waiting
+load blocks only the start of rows taken after it, and the row in progress
+completes, so neither side can starve the other.
 
 2.6 Product lanes
 -----------------
@@ -203,9 +227,14 @@ core reset.
 
 ``vqe_csr`` is the AXI4-Lite slave on ``clk_cfg``, with every ready and valid
 output from a register. CTRL is a ``clk_cfg`` register reset by the register
-reset only. The counters are ``clk_core`` registers cleared by the core reset
+reset only. Its outputs to the core select the reset values while the
+synchronized register reset is high, so the core sees them from the cycle in
+which the domain enters reset, one ``clk_cfg`` edge before the register takes
+them. The counters are ``clk_core`` registers cleared by the core reset
 only, and the ``clk_cfg`` side reads them directly, since the clocks are
-synchronous. The register map and access rules are given in the interface
+synchronous. BUSY is the OR of the index skid buffer, the open row, the rows
+between start and last issue in the gather, the result credits in use, and
+the load skid buffer, open transfer and pending load write. The register map and access rules are given in the interface
 datasheet, section 6.
 
 2.10 Ring
@@ -676,18 +705,18 @@ points below, and this specification follows the datasheet.
   The requirements give the sideband no meaning, so stages gated by bit 0
   would drop ring data whenever the neighbors do not use it as a valid bit.
 - The codebook load starts when no row is open and no index of an earlier row
-  waits for the codebook, and the index skid buffer is not counted. Counting
-  the skid buffer deadlocks a waiting load with the next row's first beat held
-  there, and counting only queued indices lets a load start inside a row
-  whose source has paused.
+  waits for the codebook. A first beat in the index skid buffer counts only
+  if it was taken before the load. Counting every first beat there deadlocks
+  a waiting load with the next row's first beat, and counting only queued
+  indices lets a load start inside a row whose source has paused.
 - An activation load waits only for rows of its buffer that have slices left
   to read, rather than for every queued or running row of that buffer. Slices
   already read are held in registers, and the SRAM may be rewritten under
   them.
-- The load target is sampled at the port handshake of the first beat, where
-  the plan left the cycle open. Sampled when the beat leaves the skid buffer,
-  a LOAD_SELECT write that lands while the beat waits there would move a
-  transfer that has already been accepted.
+- The load target and the row mask are sampled at the port handshake of the
+  first beat, where the plan left the cycle open. Sampled when the beat leaves
+  the skid buffer, a CTRL write that lands while the beat waits there would
+  change a transfer or a row that has already been taken.
 - The first beat on either stream after a core reset starts a new packet,
   which the plan did not state. The streams carry no start marker, so the
   block cannot tell the rest of a packet cut by the reset from a new one, and

@@ -13,6 +13,7 @@ $readmemh skips.
 """
 
 import argparse
+import copy
 import os
 import random
 import shutil
@@ -202,6 +203,40 @@ def low_indices(rng, length, limit):
              for _ in range(4)] for _ in range(length)]
 
 
+def high_indices(rng, length, limit):
+    return [[rng.randrange(limit, 1024) for _ in range(4)] for _ in range(length)]
+
+
+def own_bank(rng, length):
+    """Lane L always on bank L, so that no two lanes ever ask for one bank."""
+    return [[8 * rng.randrange(128) + lane for lane in range(4)] for _ in range(length)]
+
+
+def freeze(row):
+    """Draw the beats of a row once, so that model checks and case files agree."""
+    beats = row.beats()
+    row.beats = lambda: beats
+    return row
+
+
+# ============================================================================
+# One-beat transfers
+# ============================================================================
+
+
+def transfer_word(rng):
+    """A load beat of E4M3 codes: codewords 0 and 1, or activations 0 to 15."""
+    return pack(rng.choice(NUMBERS) for _ in range(16))
+
+
+def results_after(engine, row, transfers):
+    """Results of a frozen row on a copy of the engine after the given transfers."""
+    trial = copy.deepcopy(engine)
+    for select, word in transfers:
+        trial.load_transfer(select, [word])
+    return trial.run_rows(row.beats(), [row.mask])[0]
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -236,6 +271,14 @@ class Case:
         if select is None:
             select = buffer + 1
         return self.engine.load_transfer(select, words[:min(beats, 256)] + extra)
+
+    def transfer(self, transfers, select, word):
+        """Apply a one-beat transfer and note it for the transfers file."""
+        transfers.append((select, word))
+        self.engine.load_transfer(select, [word])
+
+    def transfers(self, suffix, transfers):
+        write_hex(self.file("transfers", suffix), [select << 128 | word for select, word in transfers], 33)
 
     def phase(self, suffix):
         return Phase(self, suffix)
@@ -611,6 +654,47 @@ def gen_loads():
         raise SystemExit("loads: overlong act1 transfer gives no error")
     case.stream("10", [row(128, 1, low_indices(rng, 128, 128)), row(64, 0, low_indices(rng, 64, 32))])
 
+    # A load waiting behind another load, against the next row. Sub-case 4t is
+    # the row taken long after the second load, 4t+1 to 4t+3 the second load
+    # taken 0, 1 and 2 cycles after the row.
+    transfers = []
+    phase = case.phase("11")
+    for target in (0, 1, 2):
+        for offset in (None, 0, 1, 2):
+            paused = row(32, 1)
+            later = freeze(row(64, 1 if target == 2 else 0,
+                               low_indices(rng, 64, 2) if target == 0 else None))
+            second = (target, transfer_word(rng))
+            phase.rows([paused])
+            case.transfer(transfers, 2, transfer_word(rng))
+            if results_after(case.engine, later, [second]) == results_after(case.engine, later, []):
+                raise SystemExit("loads: stream_11 row does not tell the two orders apart")
+            if offset is None:
+                case.transfer(transfers, *second)
+                phase.rows([later])
+            else:
+                phase.rows([later])
+                case.transfer(transfers, *second)
+    phase.close()
+    case.transfers("11", transfers)
+
+    # A first beat that waits for the row limit, against a load taken 0, 1
+    # and 2 cycles after it
+    transfers = []
+    phase = case.phase("12")
+    for target in (0, 1, 2):
+        for offset in range(3):
+            phase.rows([Row(rng, 4, 1 << (r % 4), 0) for r in range(13)])
+            waiting = freeze(row(8, 0 if target == 1 else 1,
+                                 low_indices(rng, 8, 2) if target == 0 else None))
+            load = (target, transfer_word(rng))
+            if results_after(case.engine, waiting, [load]) == results_after(case.engine, waiting, []):
+                raise SystemExit("loads: stream_12 row does not tell the two orders apart")
+            phase.rows([waiting])
+            case.transfer(transfers, *load)
+    phase.close()
+    case.transfers("12", transfers)
+
     case.note("The testbench runs the phases below in order. A transfer sends the words of its file.")
     case.note("1. Full loads of codebook.hex, act0.hex, act1.hex, then stream.hex.")
     case.note("2. Full reloads from the _2 files (act1 with LOAD_SELECT 11), then stream_2.hex.")
@@ -627,6 +711,21 @@ def gen_loads():
     case.note("   no further write, then stream_9.hex.")
     case.note("8. codebook_2.hex sent again as 520 beats and act1_2.hex as 264 beats (the testbench adds")
     case.note("   random beats past the end), ERROR_COUNT 2, then stream_10.hex.")
+    case.note("9. stream_11.hex holds twelve pairs of rows, and transfers_11.hex (LOAD_SELECT in bits")
+    case.note("   129:128) two one-beat transfers for each pair. Row 2s (act1, 32 beats) pauses after")
+    case.note("   beat 3, transfer 2s (act1) is taken in the pause and waits for it, and transfer 2s+1")
+    case.note("   (codebook for s = 0 to 3, act0 for 4 to 7, act1 for 8 to 11) is taken behind it.")
+    case.note("   Row 2s+1 (act1 when transfer 2s+1 is, else act0) follows row 2s at once. For s mod 4")
+    case.note("   = 0 transfer 2s+1 is taken in the pause, so row 2s+1 reads its contents. For s mod 4")
+    case.note("   = 1, 2 and 3 it is taken 0, 1 and 2 cycles after the first beat of row 2s+1, which")
+    case.note("   reads the old contents.")
+    case.note("10. stream_12.hex holds nine groups of 14 rows, and transfers_12.hex one one-beat transfer")
+    case.note("   for each group. With res_tready low, 13 one-lane rows of act0 (lanes 0 to 3 in turn)")
+    case.note("   fill the result FIFO and the row limit, so the first beat of the last row of the")
+    case.note("   group (mask 0xF) waits in the block. The transfer is taken 0, 1 and 2 cycles after that")
+    case.note("   first beat (group g, g mod 3) and goes to the codebook (groups 0 to 2, last row on")
+    case.note("   act1), act0 (3 to 5, last row on act0) or act1 (6 to 8, last row on act1). The last")
+    case.note("   row reads the old contents. res_tready rises 200 cycles after the transfer.")
     case.write_meta("Loads, reloads and their order against rows")
 
 
@@ -636,9 +735,20 @@ def gen_csr(memories):
     rng = case.rng
     case.stream("", [Row(rng, 32, 0xF, r % 2) for r in range(4)])
     case.stream("2", [Row(rng, 32, 0xF, 0), Row(rng, 16, 0xF, 1)])
+
+    # BUSY against isolated rows and rows behind a codebook transfer
+    phase = case.phase("3").rows([Row(rng, 4, 0xF, 0) for _ in range(4)])
+    for _ in range(4):
+        case.engine.load_transfer(0, codebook_beats(memories[0], 265))
+        phase.rows([Row(rng, 8, 0xF, 1)])
+    phase.close()
     case.note("stream.hex gives the counters some traffic. The testbench then reloads the first beats")
     case.note("of the common memories with their own contents while it reads STATUS, and runs")
     case.note("stream_2.hex with a pause in row 0 and the result port stalled for row 1.")
+    case.note("stream_3.hex holds four isolated rows of four beats, then four rows of eight beats whose")
+    case.note("first beat is taken 200 cycles into a 265-beat codebook transfer of the common words.")
+    case.note("STATUS is read every other clk_cfg cycle around each row, from a different phase each")
+    case.note("time, and BUSY and BUSY_CYCLES are checked against the busy cycles seen at the ports.")
     case.write_meta("Register file")
 
 
@@ -672,11 +782,36 @@ def gen_reset_cfg(memories):
     case.codebook("2", random_codebook(rng), beats=64)
     phase.rows([Row(rng, 128, 0xF, 0)]).close()
     case.stream("2", [Row(rng, 64, 0x5, 0)])
+
+    # Rows and loads taken from the cycle before a register reset to its fourth cycle
+    transfers = []
+    phase = case.phase("3")
+    for step in range(5):
+        mask, target = (0xC, 2) if step == 0 else (0xF, 0)
+        taken = freeze(Row(rng, 8, mask, 0, indices=high_indices(rng, 8, 2)))
+        check = freeze(Row(rng, 8, 0xF, 1, indices=low_indices(rng, 8, 2)))
+        word = transfer_word(rng)
+        if results_after(case.engine, taken, [(target, word)]) != results_after(case.engine, taken, []):
+            raise SystemExit("reset_cfg: stream_3 row depends on the transfer")
+        phase.rows([taken])
+        if results_after(case.engine, check, [(0, word)]) == results_after(case.engine, check, [(2, word)]):
+            raise SystemExit("reset_cfg: stream_3 check row does not tell the targets apart")
+        case.transfer(transfers, target, word)
+        phase.rows([check])
+    phase.close()
+    case.transfers("3", transfers)
     case.note("CTRL is 0x13 before the register file reset. Row 0 of stream.hex (act1, lanes 0 and 1)")
     case.note("runs across the reset while act0_2.hex is loaded. Row 1 starts during the reset and")
     case.note("takes the reset value of LANE_ENABLE. codebook_2.hex (64 beats) is sent during the")
     case.note("reset and goes to the codebook, the reset value of LOAD_SELECT. Row 2 follows the reset,")
     case.note("then stream_2.hex with LANE_ENABLE 0101.")
+    case.note("stream_3.hex holds five pairs of rows and transfers_3.hex five one-beat transfers. Before")
+    case.note("each pair CTRL is 0x2C and rst_cfg_n falls for eight clk_cfg cycles. Row 2s (act0, eight")
+    case.note("beats) and transfer s are taken together, s - 1 cycles after the register file enters")
+    case.note("reset. Pair 0 is taken in the cycle before, with LANE_ENABLE 1100 and act1 as target. The")
+    case.note("others are taken in the first four cycles of the reset and use the reset values, all")
+    case.note("lanes and the codebook. Row 2s+1 (act1, mostly codewords 0 and 1) follows the reset and")
+    case.note("shows where the transfer went.")
     case.write_meta("Register file reset alone")
 
 
@@ -821,9 +956,39 @@ def gen_lanes(memories):
         row.placement = early(length, mask)
         rows.append(row)
     case.stream("3", rows)
+
+    # Full rows on one and three lanes, every scale four groups early
+    suffixes = iter(range(4, 8))
+    for mask in (0x8, 0xE):
+        for spread in (False, True):
+            rows = []
+            for r in range(4):
+                row = Row(rng, 512, mask, r % 2, indices=own_bank(rng, 512) if spread else None)
+                row.placement = early(512, mask)
+                rows.append(row)
+            case.stream(str(next(suffixes)), rows)
+
+    # LANE_ENABLE written while a first beat waits behind a codebook transfer
+    phase = case.phase("8")
+    for _ in range(2):
+        phase.rows([Row(rng, 16, 0x9, 1)])
+        case.engine.load_transfer(0, codebook_beats(memories[0], 512))
+        phase.rows([Row(rng, 8, 0x9, rng.randrange(2))])
+    phase.close()
+
     case.note("stream.hex changes LANE_ENABLE before every row and the testbench waits for the")
     case.note("results first. stream_2.hex changes it with earlier rows in flight. stream_3.hex sends")
     case.note("every scale as early as allowed, up to four groups ahead, on one to four lanes.")
+    case.note("stream_4.hex to stream_7.hex each hold four rows of 512 beats back to back, with every")
+    case.note("scale as early as allowed: LANE_ENABLE 1000 on uniform indices and with each lane on a")
+    case.note("bank of its own, then 1110 on the same two kinds. ISSUE_COUNT is read at the first beat")
+    case.note("of row 1 and at the last beat of row 3, and the rate between must reach 75% of peak on")
+    case.note("uniform indices and the peak, less two cycles a row, on the others.")
+    case.note("stream_8.hex holds two pairs of rows for LANE_ENABLE 1001. Row 0 (act1, 16 beats) pauses")
+    case.note("after beat 3, and a 512-beat codebook transfer of the common words is taken in the pause.")
+    case.note("The first beat of row 1 (eight beats) is taken after row 0 and waits for the transfer.")
+    case.note("After that handshake CTRL is written to 0x0E (first pair) or 0x00 (second pair), and")
+    case.note("row 1 still gives the results of lanes 0 and 3. BEAT_COUNT is read while the row waits.")
     case.write_meta("Lane masks and early scales")
 
 

@@ -15,6 +15,7 @@ module vqe_tb;
   localparam int    STREAM_MAX      = 8192;
   localparam int    ROWS_MAX        = 1024;
   localparam int    EXPECT_MAX      = 4096;
+  localparam int    TRANSFERS_MAX   = 64;
   localparam string CASES           = "tests/cases/";
 
   localparam logic [7:0] CTRL        = 8'h00;
@@ -302,6 +303,81 @@ module vqe_tb;
   end
 
   // ==========================================================================
+  // Port activity and busy cycles
+  // ==========================================================================
+  // Edges are numbered by the value of cycle at the edge. busy_log holds for
+  // every clk_core cycle whether the ports show a row from its first beat to
+  // its last result, or a transfer from its first beat to two cycles after
+  // its last, when that beat is written. Rows of an empty mask give no result
+  // and keep the log busy, so they are never sent where it is checked.
+  bit     idx_in_packet    = 1'b0;
+  bit     ld_in_packet     = 1'b0;
+  int     rows_started     = 0;
+  int     rows_sent        = 0;
+  int     rows_open        = 0;
+  int     loads_open       = 0;
+  longint row_first_edge   = -1;
+  longint row_last_edge    = -1;
+  longint load_first_edge  = -1;
+  longint load_last_edge   = -1;
+  longint result_last_edge = -1;
+  longint load_ends [$];
+  bit     busy_log [0:RUN_CYCLES_MAX];
+
+  always @(posedge clk_core) begin
+    if (core_held) begin
+      idx_in_packet = 1'b0;
+      ld_in_packet  = 1'b0;
+      rows_open     = 0;
+      loads_open    = 0;
+      load_ends.delete();
+    end else begin
+      if (idx_tvalid && idx_tready) begin
+        if (!idx_in_packet) begin
+          rows_started++;
+          rows_open++;
+          row_first_edge = cycle;
+        end
+        if (idx_tlast) begin
+          rows_sent++;
+          row_last_edge = cycle;
+        end
+        idx_in_packet = !idx_tlast;
+      end
+
+      if (ld_tvalid && ld_tready) begin
+        if (!ld_in_packet) begin
+          loads_open++;
+          load_first_edge = cycle;
+        end
+        if (ld_tlast) begin
+          load_last_edge = cycle;
+          load_ends.push_back(cycle + 2);
+        end
+        ld_in_packet = !ld_tlast;
+      end
+      while (load_ends.size() != 0 && load_ends[0] <= cycle) begin
+        void'(load_ends.pop_front());
+        loads_open--;
+      end
+
+      if (res_tvalid && res_tready && res_tlast) begin
+        rows_open--;
+        result_last_edge = cycle;
+      end
+    end
+    if (cycle <= longint'(RUN_CYCLES_MAX))
+      busy_log[cycle] = rows_open > 0 || loads_open > 0;
+  end
+
+  function automatic int busy_between(input longint first, input longint last);
+    int count = 0;
+    for (longint c = first; c <= last; c++)
+      count += int'(busy_log[c]);
+    return count;
+  endfunction
+
+  // ==========================================================================
   // Register port monitor
   // ==========================================================================
   bit          aw_fire   = 1'b0;
@@ -319,6 +395,8 @@ module vqe_tb;
   bit          r_stalled = 1'b0;
   logic [1:0]  b_held    = '0;
   logic [33:0] r_held    = '0;
+  longint      ar_edge        = -1;
+  longint      cfg_reset_edge = -1;
 
   always @(posedge clk_cfg) begin
     cfg_cycle <= cfg_cycle + 1;
@@ -333,6 +411,10 @@ module vqe_tb;
     b_resp    <= cfg_bresp;
     r_resp    <= cfg_rresp;
     r_data    <= cfg_rdata;
+    if (cfg_arvalid && cfg_arready)
+      ar_edge <= cycle;
+    if (!cfg_sync[0] && cfg_sync[1])
+      cfg_reset_edge <= cycle;
 
     if (cfg_held) begin
       cfg_started <= 1'b1;
@@ -569,6 +651,8 @@ module vqe_tb;
   int row_length [0:ROWS_MAX-1];
   int row_expect [0:ROWS_MAX-1];
 
+  logic [129:0] transfer_mem [0:TRANSFERS_MAX-1];
+
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -630,6 +714,13 @@ module vqe_tb;
              case_dir, suffix, stream_beats, stream_rows, stream_results);
     row_current = -1;
     row_beats   = 0;
+  endtask
+
+  // One-beat transfers, LOAD_SELECT in bits 129:128
+  task automatic read_transfers(input string suffix);
+    if (!file_exists(case_file(case_dir, "transfers", suffix)))
+      $fatal(1, "missing case file %s", case_file(case_dir, "transfers", suffix));
+    $readmemh(case_file(case_dir, "transfers", suffix), transfer_mem);
   endtask
 
   // ==========================================================================
@@ -780,6 +871,17 @@ module vqe_tb;
       if (!abort_core)
         load_beats++;
     end
+  endtask
+
+  task automatic send_transfer(input int t);
+    logic [1:0] select;
+
+    select = transfer_mem[t][129:128];
+    if (select_writes && select != ctrl_shadow[5:4]) begin
+      ld_tvalid = 1'b0;
+      ctrl_write({select, ctrl_shadow[3:0]});
+    end
+    ld_offer({1'b1, transfer_mem[t][127:0]}, 0);
   endtask
 
   task automatic initial_loads();
@@ -971,6 +1073,102 @@ module vqe_tb;
     send_row(r + 1);
   endtask
 
+  // Row 2s (act1) pauses after beat 3. Transfer 2s to act1 is taken in the
+  // pause and waits for the row, and transfer 2s+1 is taken behind it, in the
+  // pause (s mod 4 = 0) or 0, 1 and 2 cycles after the first beat of row
+  // 2s+1, which follows row 2s at once.
+  task automatic load_behind_load(input int s);
+    int         offset;
+    int         sent;
+    logic [1:0] select;
+    longint     pause_edge;
+    longint     second_edge;
+
+    offset = s % 4 - 1;
+    select = transfer_mem[2 * s + 1][129:128];
+    wait_drained();
+    pause_beat   = 4;
+    pause_cycles = 60;
+    sent         = rows_sent;
+    fork
+      begin
+        send_row(2 * s);
+        send_row(2 * s + 1);
+      end
+      begin
+        wait_row_beats(2 * s, 4);
+        pause_edge = cycle;
+        repeat (4) @(negedge clk_core);
+        send_transfer(2 * s);
+        if (select != ctrl_shadow[5:4])
+          ctrl_write({select, ctrl_shadow[3:0]});
+        if (offset < 0) begin
+          repeat (4) @(negedge clk_core);
+        end else begin
+          while (rows_sent == sent)
+            @(negedge clk_core);
+          repeat (offset) @(negedge clk_core);
+        end
+        send_transfer(2 * s + 1);
+        second_edge = load_first_edge;
+      end
+    join
+
+    if (offset < 0 && second_edge >= row_first_edge)
+      fail($sformatf("load behind a load %0d: second transfer at %0d, not before the row at %0d",
+                     s, second_edge, row_first_edge));
+    if (offset < 0 && second_edge - pause_edge > 50)
+      fail($sformatf("load behind a load %0d: second transfer at %0d, not in the pause from %0d",
+                     s, second_edge, pause_edge));
+    if (offset >= 0 && second_edge - row_first_edge != offset)
+      fail($sformatf("load behind a load %0d: second transfer taken %0d cycles after the row, not %0d",
+                     s, second_edge - row_first_edge, offset));
+  endtask
+
+  // With res_tready low, rows 14g to 14g+12 fill the result FIFO and the row
+  // limit, so the first beat of row 14g+13 waits in the block. Transfer g is
+  // taken g mod 3 cycles after that first beat, and res_tready rises 200
+  // cycles later.
+  task automatic row_behind_limit(input int g);
+    int         offset;
+    int         row;
+    logic [1:0] select;
+    longint     row_edge;
+    longint     load_edge;
+    longint     release_edge;
+
+    offset = g % 3;
+    row    = 14 * g + 13;
+    select = transfer_mem[g][129:128];
+    wait_drained();
+    res_mode       = 3;
+    mask_wait_idle = 1'b0;
+    if (select != ctrl_shadow[5:4])
+      ctrl_write({select, ctrl_shadow[3:0]});
+    for (int r = 14 * g; r < row; r++)
+      send_row(r);
+    ctrl_write({ctrl_shadow[5:4], rows_mem[row]});
+    fork
+      send_row(row);
+      begin
+        repeat (offset) @(negedge clk_core);
+        send_transfer(g);
+        row_edge  = row_first_edge;
+        load_edge = load_first_edge;
+        repeat (200) @(negedge clk_core);
+        release_edge = cycle;
+        res_mode     = 0;
+      end
+    join
+    mask_wait_idle = 1'b1;
+
+    if (load_edge - row_edge != offset)
+      fail($sformatf("row behind the limit %0d: transfer taken %0d cycles after the row, not %0d",
+                     g, load_edge - row_edge, offset));
+    if (row_last_edge < release_edge)
+      fail($sformatf("row behind the limit %0d: the row did not wait for result space", g));
+  endtask
+
   task automatic test_loads();
     logic [31:0] count;
 
@@ -1118,6 +1316,21 @@ module vqe_tb;
     read_value(ROW_COUNT, count);
     if (count != res_rows)
       fail($sformatf("ROW_COUNT %0d after %0d rows", count, res_rows));
+
+    // Rows and loads ordered by their first beats' handshakes
+    read_stream("11");
+    read_transfers("11");
+    for (int s = 0; s < 12; s++)
+      load_behind_load(s);
+    read_stream("12");
+    read_transfers("12");
+    for (int g = 0; g < 9; g++)
+      row_behind_limit(g);
+    wait_drained();
+    wait_status_idle();
+    read_check(ERROR_COUNT, 2);
+    read_check(LOAD_COUNT, ld_transfers);
+    read_check(ROW_COUNT, res_rows);
     finish_run();
   endtask
 
@@ -1323,6 +1536,118 @@ module vqe_tb;
     read_check(STATUS, 0);
   endtask
 
+  // STATUS is read every other clk_cfg cycle with cfg_arvalid held high, from
+  // the present drive point until sweep_stop is set.
+  bit          sweep_stop = 1'b0;
+  longint      sweep_edge  [$];
+  logic [31:0] sweep_value [$];
+
+  task automatic status_sweep();
+    longint pending [$];
+
+    cfg_acquire(1'b1);
+    cfg_araddr  = STATUS;
+    cfg_arvalid = 1'b1;
+    cfg_rready  = 1'b1;
+    while (cfg_arvalid || pending.size() != 0) begin
+      cfg_step();
+      if (ar_fire)
+        pending.push_back(ar_edge);
+      if (r_fire && pending.size() != 0) begin
+        if (r_resp !== OKAY)
+          fail("STATUS read of a sweep: error response");
+        sweep_edge.push_back(pending.pop_front());
+        sweep_value.push_back(r_data);
+      end
+      if (sweep_stop)
+        cfg_arvalid = 1'b0;
+    end
+    cfg_rready = 1'b0;
+    cfg_lock   = 1'b0;
+  endtask
+
+  // Row r is offered delay cycles into a STATUS sweep, 200 cycles after the
+  // first beat of a 265-beat codebook transfer when behind is set. Every read
+  // must give the BUSY of the cycle before it as seen at the ports, and
+  // covered collects the read cycles counted from the row's first beat.
+  task automatic busy_sweep(input int r, input int delay, input bit behind, ref bit covered [int],
+                            ref longint span);
+    int     started;
+    longint first;
+    longint sampled;
+
+    repeat (20) @(negedge clk_core);
+    sweep_edge.delete();
+    sweep_value.delete();
+    sweep_stop = 1'b0;
+    started    = rows_started;
+    cfg_step();
+    fork
+      status_sweep();
+      if (behind) begin
+        repeat (delay) @(negedge clk_core);
+        send_load(2'd0, 265);
+      end
+      begin
+        repeat (behind ? delay + 200 : delay) @(negedge clk_core);
+        send_row(r);
+      end
+      begin
+        while (rows_started == started || expect_queue.size() != 0 || loads_open != 0)
+          @(negedge clk_core);
+        repeat (8) @(negedge clk_core);
+        sweep_stop = 1'b1;
+      end
+    join
+
+    first = row_first_edge;
+    if (behind && (first <= load_first_edge || first >= load_last_edge || row_last_edge <= load_last_edge))
+      fail($sformatf("BUSY sweep of row %0d: the row did not wait inside the transfer", r));
+    if (result_last_edge - first > span)
+      span = result_last_edge - first;
+    foreach (sweep_edge[i]) begin
+      sampled = sweep_edge[i] - 1;
+      covered[int'(sampled - first)] = 1'b1;
+      if (sweep_value[i][0] !== busy_log[sampled])
+        fail($sformatf("STATUS read at edge %0d, %0d cycles from the first beat of row %0d: BUSY %b, expected %b",
+                       sweep_edge[i], sampled - first, r, sweep_value[i][0], busy_log[sampled]));
+    end
+  endtask
+
+  task automatic busy_sweeps();
+    logic [31:0] base;
+    logic [31:0] busy;
+    longint      base_edge;
+    longint      span;
+    bit          covered [int];
+    int          reads;
+
+    read_stream("3");
+    wait_drained();
+    wait_status_idle();
+    ctrl_write(6'h0F);
+    read_value(BUSY_CYCLES, base);
+    base_edge = ar_edge;
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      covered.delete();
+      span  = 0;
+      reads = 0;
+      for (int run = 0; run < 4; run++) begin
+        busy_sweep(4 * scenario + run, 4 + run, scenario == 1, covered, span);
+        reads += sweep_edge.size();
+        read_value(BUSY_CYCLES, busy);
+        if (busy - base != busy_between(base_edge - 1, ar_edge - 2))
+          fail($sformatf("BUSY_CYCLES rose by %0d, the ports show %0d busy cycles",
+                         busy - base, busy_between(base_edge - 1, ar_edge - 2)));
+      end
+      for (int offset = -1; offset <= span; offset++)
+        if (!covered.exists(offset))
+          fail($sformatf("BUSY sweep %0d: no STATUS read %0d cycles from the first beat", scenario, offset));
+      $display("BUSY sweep %0d: %0d STATUS reads, last result %0d cycles after the first beat",
+               scenario, reads, span);
+    end
+  endtask
+
   task automatic test_csr();
     logic [7:0]  bad_addresses [10] = '{8'h24, 8'h28, 8'h40, 8'h80, 8'hFC,
                                        8'h01, 8'h02, 8'h03, 8'h06, 8'h21};
@@ -1437,6 +1762,11 @@ module vqe_tb;
     if (busy_again <= busy)
       fail("BUSY_CYCLES did not count while busy");
     check_counters(idx_taken, idx_taken, res_rows, 0, 6);
+
+    // BUSY at every distance from a row's first beat to its last result
+    cfg_ready_mode = 0;
+    busy_sweeps();
+    check_counters(idx_taken, idx_taken, res_rows, 0, 10);
     finish_run();
   endtask
 
@@ -1517,6 +1847,47 @@ module vqe_tb;
   // ==========================================================================
   // Run: reset_cfg
   // ==========================================================================
+  // CTRL is 0x2C and rst_cfg_n falls for eight clk_cfg cycles. Row 2s and
+  // transfer s are taken together s - 1 cycles after the register file enters
+  // reset, and row 2s+1 follows the reset.
+  task automatic reset_first_cycles();
+    read_stream("3");
+    read_transfers("3");
+    mask_writes   = 1'b0;
+    select_writes = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      wait_drained();
+      ctrl_write(6'h2C);
+      repeat (4) @(negedge clk_core);
+      cfg_step();
+      rst_cfg_n = 1'b0;
+      fork
+        begin
+          repeat (3 + s) @(negedge clk_core);
+          fork
+            send_row(2 * s);
+            send_transfer(s);
+          join
+        end
+        begin
+          repeat (16) @(negedge clk_core);
+          rst_cfg_n   = 1'b1;
+          ctrl_shadow = 6'h0F;
+        end
+      join
+      if (row_first_edge - cfg_reset_edge != s || load_first_edge != row_first_edge)
+        fail($sformatf("register reset %0d: row at %0d and transfer at %0d, reset from %0d", s,
+                       row_first_edge, load_first_edge, cfg_reset_edge));
+      while (cfg_in_reset || !cfg_sync[2])
+        @(negedge clk_core);
+      send_row(2 * s + 1);
+    end
+    wait_drained();
+    mask_writes   = 1'b1;
+    select_writes = 1'b1;
+    read_check(CTRL, 32'h0000000F);
+  endtask
+
   task automatic test_reset_cfg();
     bit          rows_done = 1'b0;
     bit          load_done = 1'b0;
@@ -1592,6 +1963,9 @@ module vqe_tb;
     send_stream();
     wait_drained();
     read_check(CTRL, 32'h00000005);
+
+    // Rows and loads in the first cycles of a register reset
+    reset_first_cycles();
     finish_run();
   endtask
 
@@ -1631,6 +2005,96 @@ module vqe_tb;
   // ==========================================================================
   // Run: lanes
   // ==========================================================================
+  // CTRL is 0x09. Row 2p (act1) pauses after beat 3 while a 512-beat codebook
+  // transfer is taken, and the first beat of row 2p+1 then waits for the
+  // transfer. CTRL is written after that handshake and must not reach the row.
+  task automatic mask_after_first_beat(input int p, input logic [5:0] written);
+    int          started;
+    int          sent;
+    int          taken;
+    logic [31:0] beats;
+    longint      row_edge;
+
+    wait_drained();
+    wait_status_idle();
+    ctrl_write(6'h09);
+    pause_beat   = 4;
+    pause_cycles = 30;
+    started      = rows_started;
+    sent         = rows_sent;
+    fork
+      begin
+        send_row(2 * p);
+        send_row(2 * p + 1);
+      end
+      begin
+        wait_row_beats(2 * p, 4);
+        repeat (4) @(negedge clk_core);
+        send_load(2'd0, 512);
+      end
+      begin
+        while (rows_started < started + 2)
+          @(negedge clk_core);
+        row_edge = row_first_edge;
+        ctrl_write(written);
+        taken = idx_taken;
+        read_value(BEAT_COUNT, beats);
+        if (idx_taken != taken || rows_sent != sent + 1)
+          fail($sformatf("mask after the first beat %0d: the row moved during the BEAT_COUNT read", p));
+        else if (beats != taken)
+          fail($sformatf("BEAT_COUNT %0d with %0d index beats taken at the port", beats, taken));
+      end
+    join
+
+    if (row_edge <= load_first_edge || row_edge >= load_last_edge || row_last_edge <= load_last_edge)
+      fail($sformatf("mask after the first beat %0d: the row did not wait for the transfer", p));
+  endtask
+
+  // Rows of one stream back to back with res_tready high. ISSUE_COUNT is read
+  // at the first beat of the second row and at the last beat of the last, and
+  // the rate between must reach 75% of peak, or the peak less two cycles a row.
+  task automatic sustained_rate(input string suffix, input bit peak);
+    int          started;
+    int          sent;
+    logic [31:0] issues [2];
+    longint      edges  [2];
+    longint      first_edge;
+    longint      last_edge;
+    real         rate;
+    real         port_rate;
+
+    read_stream(suffix);
+    wait_drained();
+    started = rows_started;
+    sent    = rows_sent;
+    fork
+      send_stream();
+      begin
+        while (rows_started < started + 2)
+          @(negedge clk_core);
+        first_edge = row_first_edge;
+        read_value(ISSUE_COUNT, issues[0]);
+        edges[0] = ar_edge;
+        while (rows_sent < sent + stream_rows)
+          @(negedge clk_core);
+        last_edge = row_last_edge;
+        read_value(ISSUE_COUNT, issues[1]);
+        edges[1] = ar_edge;
+      end
+    join
+
+    rate      = real'(issues[1] - issues[0]) / real'(edges[1] - edges[0]);
+    port_rate = real'(stream_beats - row_length[0]) / real'(last_edge - first_edge + 1);
+    $display("stream_%s mask %h: %0d positions issued in %0d cycles, %0.3f of peak (%0.3f at the port)",
+             suffix, rows_mem[0], issues[1] - issues[0], edges[1] - edges[0], rate, port_rate);
+    if (peak && longint'(issues[1] - issues[0]) + 2 * (stream_rows - 1) < edges[1] - edges[0])
+      fail($sformatf("stream_%s mask %h: %0d positions in %0d cycles, below the peak",
+                     suffix, rows_mem[0], issues[1] - issues[0], edges[1] - edges[0]));
+    if (!peak && rate < 0.75)
+      fail($sformatf("stream_%s mask %h: sustained throughput %0.3f is below 0.75",
+                     suffix, rows_mem[0], rate));
+  endtask
+
   task automatic test_lanes();
     start_up();
     initial_loads();
@@ -1652,6 +2116,22 @@ module vqe_tb;
     wait_drained();
     wait_status_idle();
     read_check(ERROR_COUNT, 0);
+
+    // Throughput on one and three lanes
+    sustained_rate("4", 1'b0);
+    sustained_rate("5", 1'b1);
+    sustained_rate("6", 1'b0);
+    sustained_rate("7", 1'b1);
+
+    // Mask of a row sampled at its first beat's handshake
+    read_stream("8");
+    mask_after_first_beat(0, 6'h0E);
+    mask_after_first_beat(1, 6'h00);
+    wait_drained();
+    wait_status_idle();
+    read_check(ERROR_COUNT, 0);
+    read_check(BEAT_COUNT, idx_taken);
+    read_check(ISSUE_COUNT, idx_taken);
     finish_run();
   endtask
 

@@ -649,17 +649,23 @@ numerics      Rounding, overflow, flush, signed zero and NaN cases, extreme
 conflicts     Bank conflicts, row and load first beats in one cycle, loads
               offered while indices wait or a row pauses
 loads         Every target, reloads with new values, short and overlong
-              transfers, LOAD_SELECT written during a transfer
+              transfers, LOAD_SELECT written during a transfer, rows and
+              loads ordered by their first beats' handshakes while either
+              waits in the block
 csr           Register map, strobes, SLVERR, AW and W order, read and write
-              to one register in one cycle
+              to one register in one cycle, BUSY at every spacing from a
+              row's first beat to its last result, BUSY_CYCLES
 reset_core    Core reset alone in traffic and with streams quiet, counters,
               first-cycle access, a cut packet sent again
 reset_cfg     Register reset alone in traffic, a dropped transaction,
-              first-cycle access
+              first-cycle access, a row and a load in each of the first
+              cycles of a register reset
 malformed     Every malformed row and overlong transfer, rows with an empty
               mask
 lanes         Masks of one to four lanes, scales four groups early, mask
-              changes, a lane disabled across a reset
+              changes, a lane disabled across a reset, a mask written while
+              a first beat waits, throughput of one and three lanes with
+              early scales
 ============  ===============================================================
 
 13.2 Sign-off

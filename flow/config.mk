@@ -18,7 +18,8 @@ LANES ?= 4
 # The RTL list is kept once, in design.json.
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
 
-export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+# An absolute path (RTL_DIR of the top Makefile) is taken as it stands.
+export VERILOG_FILES      = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE           = $(FLOW_DIR)/vqe.sdc
 export VQE_SDC            = $(FLOW_DIR)/vqe.sdc

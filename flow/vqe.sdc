@@ -60,20 +60,22 @@ set_driving_cell -min -lib_cell BUFx8_ASAP7_75t_R -pin Y $clock_ports
 # Test mode
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-  # Functional mode holds every scan mux on its data input.
+  # Functional mode holds every scan mux on its data input and every clock
+  # gate on its functional enable.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode leaves the clock gates and the synchronized resets live.
+  # Functional mode takes the resets through their synchronizers.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "flow"} {
-  # The flow times functional and shift paths together, clock gates live.
+  # The flow times functional and shift paths together, resets synchronized.
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en changes only between shift and capture, at the shift clock, and
-  # the shift mode times it there against its port budget. The flow times
-  # at the functional clock, where its budget does not apply, so its paths
-  # are left untimed here: its tree is built by scan/enable_tree.tcl, and
-  # repair keeps the net within slew and capacitance, without a hold buffer
-  # on every scan enable pin. The shift mode's hold checks at the SE pins
-  # are met by the tree's own delay (sign-off, shift mode).
+  # scan_en reaches the SE pin of every scan register and every clock gate.
+  # It changes only between shift and capture, at the shift clock, and the
+  # shift mode times it there against its port budget. The flow times at the
+  # functional clock, where its budget does not apply, so its paths are left
+  # untimed here: its tree is built by scan/enable_tree.tcl, and repair keeps
+  # the net within slew and capacitance, without a hold buffer on every SE
+  # pin. The shift mode's hold checks at the SE pins are met by the tree's
+  # own delay (sign-off, shift mode).
   set_false_path -from [get_ports scan_en]
   # Repair keeps every net to 32 loads. In r10 a placement buffer drove 98
   # mux inputs over a long net, whose far end read 0.317 ns of slew at FF
@@ -81,12 +83,14 @@ if {$mode eq "func"} {
   # keeps a 20% slew margin.
   set_max_fanout 32 [current_design]
 } else {
-  # Shift mode opens every clock gate and holds the synchronized resets off.
+  # Shift mode takes each synchronized reset straight from its reset input,
+  # which the tester holds inactive in shift and drives in capture.
   set_case_analysis 1 [get_ports test_mode]
   # scan_en is not held here: it is timed from its port with the scan port
-  # budget below, so that its tree reaches every SE pin within the shift
-  # cycle in which it changes between shift and capture. Both inputs of every
-  # scan mux are then timed at the shift clock.
+  # budget below, so that its tree reaches every scan register's SE pin and
+  # every clock gate's SE pin within the shift cycle in which it changes
+  # between shift and capture. Both inputs of every scan mux and the gates'
+  # functional enables are then timed at the shift clock.
 }
 
 # ----------------------------------------------------------------------------
@@ -149,20 +153,29 @@ port_budget $core scan_*    $scan_budget
 port_budget $core test_mode $scan_budget
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
-# rst_core_n is asynchronous and only reaches the first stage of its
-# synchronizer, so it gets a wire bound of one functional clk_core period.
-# The input delay of 0 only gives the path a start, so that its endpoint
-# counts as constrained.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
-# rst_core_n has no hold relation to clk_core, its synchronizer absorbs it.
-set_false_path -hold -from [get_ports rst_core_n]
+if {$mode eq "shift"} {
+  # In test mode each reset input passes the bypass of its synchronizer and
+  # reaches every register that its reset clears. The tester holds it high
+  # through shift and changes it only between shift and capture, as it does
+  # scan_en, so it is timed as a scan input of its own clock, hold included.
+  port_budget $core rst_core_n $scan_budget
+  port_budget $cfg  rst_cfg_n  $scan_budget
+} else {
+  # rst_core_n is asynchronous and only reaches the first stage of its
+  # synchronizer, so it gets a wire bound of one functional clk_core period.
+  # The input delay of 0 only gives the path a start, so that its endpoint
+  # counts as constrained.
+  set_input_delay {*}$core 0 [get_ports rst_core_n]
+  set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
+  # rst_core_n has no hold relation to clk_core, its synchronizer absorbs it.
+  set_false_path -hold -from [get_ports rst_core_n]
 
-# rst_cfg_n is asynchronous and only reaches the first stage of its
-# synchronizer, so it gets a wire bound of one functional clk_cfg period.
-set_input_delay {*}$cfg 0 [get_ports rst_cfg_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_cfg_n]
-# rst_cfg_n has no hold relation to clk_cfg, its synchronizer absorbs it.
-set_false_path -hold -from [get_ports rst_cfg_n]
+  # rst_cfg_n is asynchronous and only reaches the first stage of its
+  # synchronizer, so it gets a wire bound of one functional clk_cfg period.
+  set_input_delay {*}$cfg 0 [get_ports rst_cfg_n]
+  set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_cfg_n]
+  # rst_cfg_n has no hold relation to clk_cfg, its synchronizer absorbs it.
+  set_false_path -hold -from [get_ports rst_cfg_n]
+}

@@ -60,8 +60,10 @@ model = ["tb/models/fakeram_256x128.sv"]
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
-# test_mode is an RTL port (clock gate bypass, reset hold), so only
-# the scan enable is held here.
+# test_mode is an RTL port that only selects the bypass of the two
+# reset synchronizers, so only the scan enable is held here. scan_en
+# also drives every clock gate's test enable in the RTL, and at 0
+# leaves each gate on its functional enable.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -81,7 +83,7 @@ reason = "asynchronous reset pins, each sampled only by its own two-flop synchro
 scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
-reason = "test_mode holds both synchronized resets inactive, so the raw resets reach no register that shifts"
+reason = "with test_mode high each synchronized reset follows its reset input, which the tester holds inactive through shift and changes only between shift and capture, and the shift mode times both inputs as scan inputs of their own clocks, hold included"
 
 # ------------------------------------------------------------------
 # Allowed structure
@@ -112,8 +114,8 @@ reason = "CTRL is the only writable register and holds bits 5 to 0, so the upper
 # ------------------------------------------------------------------
 # Port budgets of the test and clock ports
 # ------------------------------------------------------------------
-# Scan ports take half of the clk_core period. The resets are bounded
-# by set_max_delay instead of a budget.
+# Scan ports take half of the clk_core period. In the functional mode
+# the resets are bounded by set_max_delay instead of a budget.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -143,7 +145,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 # Shift mode keeps the functional budgets on the functional ports, and
-# the scan ports get half of the shift period.
+# the scan ports and the resets get half of the shift period.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

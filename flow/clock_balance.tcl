@@ -19,6 +19,9 @@
 # or else one leaf of the free tree. A group is passed over when the buffer
 # would push one of its registers that far past the mean.
 proc vqe_port_register_pins {} {
+  # The clock, reset and test ports start no interface path. scan_en reaches
+  # every SE pin, the clock gates' too, and in test mode each reset reaches
+  # every register that it clears, so their fanout would take in almost all.
   set skip {clk_core clk_cfg rst_core_n rst_cfg_n scan_en test_mode}
   set cells {}
   foreach port [all_inputs] {

@@ -110,6 +110,9 @@ place_on_edge $north [lrepeat [llength $north] M5] $positions north $plan $pin_w
 # ----------------------------------------------------------------------------
 # South edge: results, clocks, resets, test controls and register file
 # ----------------------------------------------------------------------------
+# scan_en feeds its own tree to every SE pin, clock gates included, from a
+# buffer at its pin. test_mode only selects the bypass of the two reset
+# synchronizers, and stands beside the clock and reset pins of their domains.
 set south [concat \
   [ports_matching res_*] \
   [ports_matching scan_en test_mode] \

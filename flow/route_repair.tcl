@@ -8,10 +8,11 @@
 # put their hold buffers where functional loads of the same QN net meet.
 # Here, on the global-route parasitics:
 # 1. slew and capacitance are repaired with a margin for the difference
-#    between the global-route estimate and extraction, with the case on
-#    test_mode lifted for this repair alone (in r05 HB4xp67 cells on long
-#    links reached 0.419 ns at SS against the 0.32 ns limit, and the
-#    buffered test_mode net 0.324 ns at TT at the clock gates' SE pins);
+#    between the global-route estimate and extraction (in r05 HB4xp67 cells
+#    on long links reached 0.419 ns at SS against the 0.32 ns limit). The
+#    case on test_mode is lifted for this repair alone, because repair
+#    skips a net under case analysis, and sign-off holds the test_mode net
+#    to the two reset synchronizers to the slew limit as well;
 # 2. the scan links get their delay cells at the SI pins (scan/hold.tcl);
 # 3. setup and hold of the functional paths are repaired with the SI pins'
 #    hold checks lifted;

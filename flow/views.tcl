@@ -128,11 +128,10 @@ if {$::env(VIEWS_STEP) eq "sdc"} {
     puts "views.tcl: func mode, slack with the ports' driving cells (constraint session)"
   } else {
     # Port budgets count from the functional mean arrival, as sign-off's
-    # shift mode counts them. With test_mode at 1 the kit's clock gates pass
-    # no edge in OpenSTA, so this session would measure the mean over the
-    # free registers alone and pick other reference registers. The shift
-    # constraints therefore take the reference pins of the functional
-    # constraints of the same corner, written by the step before.
+    # shift mode counts them. The shift constraints take the reference pins
+    # of the functional constraints of the same corner, written by the step
+    # before, so that both files count from one register of each clock even
+    # where this session's own mean picks another.
     write_sdc -no_timestamp $views/vqe_${mode}_$label.sdc.tmp
     set file [open $views/vqe_$label.sdc]
     set func_sdc [read $file]
@@ -157,19 +156,6 @@ if {$::env(VIEWS_STEP) eq "sdc"} {
       set shift_sdc [string map [list "\{$shift_ref\}" "\{$func_ref\}"] $shift_sdc]
       puts "views.tcl: $clock budgets count from $func_ref (this session chose $shift_ref)"
     }
-    # With test_mode held at 1 the kit's clock gates pass no rising edge in
-    # OpenSTA, so a session that reads these constraints alone left every
-    # register behind a gate without a clock arrival (r15 record, section 8);
-    # sign-off times those registers by its own means. The hand-off
-    # constraints therefore leave test_mode out of case analysis: it keeps
-    # its port budget, every gate passes the clock, and the session times
-    # test_mode at both values, the shift setting among them.
-    set case {set_case_analysis 1 [get_ports {test_mode}]}
-    if {[string first $case $shift_sdc] < 0} {
-      error "views.tcl: no test_mode case analysis in the shift constraints"
-    }
-    set shift_sdc [string map [list $case \
-      "# test_mode is timed at both values here, not held at 1 (flow/views.tcl)"] $shift_sdc]
     set file [open $views/vqe_${mode}_$label.sdc w]
     puts -nonewline $file $shift_sdc
     close $file

@@ -5,14 +5,18 @@
 
 # In release 1.0 repair_design buffered scan_en for slew and fanout alone: 273
 # buffers in chains, 2,964 ps at the slow corner to the farthest of 7,512 SE
-# pins (r15 record, section 1 of the 1.1 targets). Here the SE pins are split
-# in two halves at the median of the longer side of their box, again and
-# again, down to groups of at most VQE_SE_LEAF pins. Buffers stand at the
-# centres of the groups at four depths of that bisection, so every SE pin is
-# the same number of buffers from the port, each buffer drives 4 to 8
-# buffers or one leaf group, and no wire runs farther than its group's box.
-# Sizes fall with the span that each level drives: BUFx12 on the two halves,
-# BUFx8 on the eighths, BUFx4 above the leaves and BUFx2 at the leaves.
+# pins (r15 record, section 1 of the 1.1 targets). The loads are the SE pins
+# of the scan flops and of the clock gates, which stand open in shift and
+# follow their functional enables in capture. Both kinds share one tree,
+# since both must see scan_en fall in the shift cycle before capture. The
+# pins are split in two halves at the median of the longer side of their
+# box, again and again, down to groups of at most leaf_size pins. Buffers
+# stand at the centres of the groups at four depths of that bisection, so
+# every SE pin is the same number of buffers from the port, each buffer
+# drives 4 to 8 buffers or one leaf group, and no wire runs farther than its
+# group's box. Sizes fall with the span that each level drives: BUFx12 on
+# the two halves, BUFx8 on the eighths, BUFx4 above the leaves and BUFx2 at
+# the leaves.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set leaf_size 24
@@ -21,6 +25,7 @@ set leaf_size 24
 # those buffers are taken out first.
 set root_net [[[$block findInst scan_en_buffer] findITerm Y] getNet]
 set se_loads {}
+set gate_loads 0
 set old_buffers {}
 set pending [list $root_net]
 while {[llength $pending]} {
@@ -36,7 +41,12 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm Y] getNet]
     } elseif {[regexp {^(INV|HB)} $master]} {
       error "enable_tree.tcl: scan enable passes $master [$inst getName]"
+    } elseif {[[$iterm getMTerm] getName] ne "SE" || ![regexp {^(SDFH|ICG)} $master]} {
+      error "enable_tree.tcl: scan enable reaches [$inst getName]/[[$iterm getMTerm] getName] ($master)"
     } else {
+      if {[string match ICG* $master]} {
+        incr gate_loads
+      }
       set box [$inst getBBox]
       lappend se_loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
                           [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -114,4 +124,5 @@ set made {}
 foreach depth [lsort -integer [dict keys $::vqe_se_count]] {
   lappend made "[dict get $::vqe_se_count $depth] at depth $depth"
 }
-puts "enable_tree.tcl: $se_count scan enable pins, leaves at depth $leaf_depth, buffers [join $made {, }]"
+puts "enable_tree.tcl: $se_count scan enable pins ([expr {$se_count - $gate_loads}] scan flops,\
+  $gate_loads clock gates), leaves at depth $leaf_depth, buffers [join $made {, }]"

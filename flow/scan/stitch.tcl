@@ -213,8 +213,10 @@ vqe_scan_report $::env(REPORTS_DIR)/scan_chains.txt
 # Test control buffers
 # ----------------------------------------------------------------------------
 # buffer_ports skips inputs under case analysis, so test_mode gets its port
-# buffer here and repair_design builds its tree. scan_en gets a port buffer
-# and a balanced tree of its own (enable_tree.tcl).
+# buffer here. It drives only the bypass selects of the two reset
+# synchronizers, and repair_design buffers the net if its length needs it.
+# scan_en gets a port buffer and a balanced tree of its own (enable_tree.tcl)
+# to the SE pins of the scan flops and the clock gates.
 foreach port {scan_en test_mode} {
   set net   [[$block findBTerm $port] getNet]
   set loads [$net getITerms]

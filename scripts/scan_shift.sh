@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # scan_shift.sh
-# Scan chain trace and shift simulation of the placed netlist
+# Scan chain trace, shift and capture simulation of the placed netlist
 # ============================================================================
 
 set -u
@@ -109,14 +109,18 @@ PYTHON
 # Chain trace
 # ----------------------------------------------------------------------------
 echo "scan_shift: tracing $netlist"
-python3 - "$netlist" "$cells/R_asap7sc7p5t_"*.v "$work/chains.args" "${chains_report:-none}" <<'PYTHON'
+python3 - "$netlist" "$cells/R_asap7sc7p5t_"*.v "$work/chains.args" "$work/capture_targets.svh" \
+  "${chains_report:-none}" <<'PYTHON'
 import re, sys
 from collections import defaultdict
 
 netlist_path = sys.argv[1]
-model_paths  = sys.argv[2:-2]
-args_path    = sys.argv[-2]
+model_paths  = sys.argv[2:-3]
+args_path    = sys.argv[-3]
+capture_path = sys.argv[-2]
 report_path  = sys.argv[-1]
+GATE_CANDIDATES = 4
+FREE_CANDIDATES = 8
 CHAINS       = 8
 SYNCHRONIZER = re.compile(r"u_(core|cfg)_reset_sync[./]stage[12]_q")
 
@@ -315,6 +319,7 @@ def clock_root(name):
 # Chains from scan_in[n]
 registers = {name for name, (cell, _) in instances.items() if re.match(r"(DFF|SDF)", cell)}
 chained = {}
+position = {}
 table = []
 for chain in range(CHAINS):
     start = root(f"scan_in[{chain}]")
@@ -340,6 +345,7 @@ for chain in range(CHAINS):
             errors.append(f"chain {chain} reaches {plain(name)}, already on chain {chained[name]}")
             break
         chained[name] = chain
+        position[name] = (chain, len(flops), polarity)
         flops.append(name)
         polarity ^= 1
         net = pin_net(name, "QN")
@@ -390,6 +396,161 @@ with open(args_path, "w") as out:
         out.write(f"+length{chain}={length} +invert{chain}={int(polarity == 'inverting')} "
                   f"+cfg{chain}={int(clock == 'clk_cfg')}\n")
 
+# ----------------------------------------------------------------------------
+# Capture targets
+# ----------------------------------------------------------------------------
+# The capture cycle needs clock gates whose enable can be set to 0 from the
+# chains, with the registers behind them, and free registers. A gate
+# qualifies when one chained register drives its ENA pin through buffers and
+# inverters alone, so that register's content decides the enable. Gates with
+# the most registers come first, and free registers go by name, so the
+# choice depends on the netlist alone.
+def nearest_gate(name):
+    net = pin_net(name, "CLK")
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return None
+        source, pin = drivers[net]
+        if source == "port":
+            return ""
+        cell = instances[source][0]
+        if cell.startswith("ICG"):
+            return source
+        if kind(cell) == "other":
+            return None
+        net = pin_net(source, "A")
+    return None
+
+def enable_register(gate):
+    net, parity = pin_net(gate, "ENA"), 0
+    for _ in range(16):
+        if net is None or net not in drivers:
+            return None
+        source, pin = drivers[net]
+        if source == "port":
+            return None
+        cell = instances[source][0]
+        if kind(cell) != "other":
+            parity ^= kind(cell) == "inverter"
+            net = pin_net(source, "A")
+        elif source in position and pin == "QN":
+            return source, parity
+        else:
+            return None
+    return None
+
+# The input port or cell behind a pin, through buffers and inverters
+def input_behind(name, pin):
+    if instances[name][1].get(pin) == [None]:
+        return "a constant"
+    net = pin_net(name, pin)
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return "nothing"
+        source, output = drivers[net]
+        if source == "port":
+            return output
+        cell = instances[source][0]
+        if kind(cell) == "other":
+            return f"{cell} {plain(source)}"
+        net = pin_net(source, "A")
+    return "too deep"
+
+behind = defaultdict(list)
+for name in position:
+    behind[nearest_gate(name)].append(name)
+
+gates = []
+for gate in sorted(name for name, (cell, _) in instances.items() if cell.startswith("ICG")):
+    source = enable_register(gate)
+    members = sorted(behind.get(gate, []))
+    if source and clock_root(gate) == "clk_core" and len(members) >= 2 and source[0] not in members:
+        gates.append((gate, source, members))
+gates.sort(key=lambda item: (-len(item[2]), item[0]))
+gates = gates[:GATE_CANDIDATES]
+
+# A register whose D depends on its own output within a few cells (a hold
+# mux, say) may never take a D unlike its content, so those are left out.
+def holds_itself(name, depth=3):
+    own = pin_net(name, "QN")
+    frontier, seen = [pin_net(name, "D")], set()
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net is None or net in seen:
+                continue
+            if net == own:
+                return True
+            seen.add(net)
+            driver = drivers.get(net)
+            if not driver or driver[0] == "port" or driver[0] in position:
+                continue
+            cell, pins = instances[driver[0]]
+            following += [root(nets[0]) for pin, nets in pins.items()
+                          if pin not in outputs.get(cell, ()) and len(nets) == 1 and nets[0]]
+        frontier = following
+    return False
+
+controls = {source[0] for _, source, _ in gates}
+free = []
+for name in sorted(behind.get("", [])):
+    data = pin_net(name, "D")
+    driver = drivers.get(data)
+    if (clock_root(name) == "clk_core" and name not in controls and driver and driver[0] != "port"
+            and kind(instances[driver[0]][0]) == "other" and not instances[driver[0]][0].startswith("TIE")
+            and not holds_itself(name)):
+        free.append(name)
+free = free[:FREE_CANDIDATES]
+
+if not gates:
+    errors.append("no clock gate has an enable driven by one chained register")
+if not free:
+    errors.append("no free clk_core register with logic on its D pin")
+
+# Targets: kind 0 free, 1 behind a gate, 2 the gate's enable register. The
+# value is what the register holds before capture. The enable register's
+# value closes its gate, and the testbench sets the others from their D.
+targets = [(name, 0, -1, 0) for name in free]
+for index, (gate, (source, parity), members) in enumerate(gates):
+    targets.append((source, 2, index, 1 ^ parity))
+    targets.extend((name, 1, index, 0) for name in members)
+    print(f"capture gate {plain(gate)}: {len(members)} registers, ENA from {plain(source)}"
+          f"{' inverted' if parity else ''}, SE from {input_behind(gate, 'SE')}")
+
+def reference(name, pin):
+    return f"dut.{name} .{pin}"
+
+with open(capture_path, "w") as out:
+    out.write(f"// Capture targets of {netlist_path}, written by scripts/scan_shift.sh\n")
+    out.write(f"localparam int CAPTURE_TARGETS = {max(len(targets), 1)};\n")
+    out.write(f"localparam int CAPTURE_GATES   = {max(len(gates), 1)};\n")
+    out.write("wire [CAPTURE_TARGETS-1:0] capture_d;\n")
+    out.write("wire [CAPTURE_TARGETS-1:0] capture_qn;\n")
+    out.write("wire [CAPTURE_GATES-1:0]   capture_enable;\n")
+    for index, (name, *_) in enumerate(targets):
+        out.write(f"assign capture_d[{index}]  = {reference(name, 'D')};\n")
+        out.write(f"assign capture_qn[{index}] = {reference(name, 'QN')};\n")
+    for index, (gate, *_) in enumerate(gates):
+        out.write(f"assign capture_enable[{index}] = {reference(gate, 'ENA')};\n")
+    out.write("task automatic capture_describe();\n")
+    out.write(f"  capture_count = {len(targets)};\n  gate_count = {len(gates)};\n")
+    for index, (name, what, gate, value) in enumerate(targets):
+        chain, offset, parity = position[name]
+        out.write(f"  target_kind[{index}] = {what}; target_gate[{index}] = {gate}; "
+                  f"target_chain[{index}] = {chain}; target_index[{index}] = {offset}; "
+                  f"target_parity[{index}] = {parity}; target_value[{index}] = {value};\n")
+    out.write("endtask\n")
+    out.write("function automatic string target_name(int target);\n  case (target)\n")
+    for index, (name, *_) in enumerate(targets):
+        out.write(f'    {index}: return "{plain(name)}";\n')
+    out.write('    default: return "?";\n  endcase\nendfunction\n')
+    out.write("function automatic string gate_name(int gate);\n  case (gate)\n")
+    for index, (gate, *_) in enumerate(gates):
+        out.write(f'    {index}: return "{plain(gate)}";\n')
+    out.write('    default: return "?";\n  endcase\nendfunction\n')
+print(f"capture targets: {len(gates)} clock gates with {sum(len(m) for *_, m in gates)} registers, "
+      f"free registers {', '.join(plain(name) for name in free)}")
+
 for error in errors[:40]:
     print(f"ERROR {error}")
 if len(errors) > 40:
@@ -401,19 +562,21 @@ PYTHON
 # ----------------------------------------------------------------------------
 # Shift simulation
 # ----------------------------------------------------------------------------
-echo "scan_shift: compiling the shift simulation"
-if ! iverilog -g2012 -o "$work/scan.vvp" -s vqe_scan_tb \
+echo "scan_shift: compiling the shift and capture simulation"
+if ! iverilog -g2012 -o "$work/scan.vvp" -s vqe_scan_tb -I "$work" \
        tests/scan/vqe_scan_tb.sv "$netlist" tb/models/*.sv "$cells"/*.v \
        > "$work/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$work/compile.log" | tail -20
   fail "compile errors, see $work/compile.log"
 fi
 
-echo "scan_shift: shifting"
+echo "scan_shift: shifting, one capture cycle, shifting out"
 timeout "${SCAN_TIMEOUT:-3600}" vvp -n "$work/scan.vvp" $(cat "$work/chains.args") > "$work/run.log" 2>&1
 status=$?
-grep -E '^(ERROR|CHAIN|PASS|FAIL)' "$work/run.log"
+grep -E '^(ERROR|CHAIN|CAPTURE|PASS|FAIL)' "$work/run.log"
 
 [ $status -eq 124 ] && fail "simulation timed out, see $work/run.log"
+grep -q '^FAIL scan_capture' "$work/run.log" && fail "capture cycle failed, see $work/run.log"
 [ $status -eq 0 ]   || fail "simulation exit status $status, see $work/run.log"
-grep -q '^PASS scan_shift' "$work/run.log" || fail "no verdict in $work/run.log"
+grep -q '^PASS scan_shift' "$work/run.log" || fail "no shift verdict in $work/run.log"
+grep -q '^PASS scan_capture' "$work/run.log" || fail "no capture verdict in $work/run.log"

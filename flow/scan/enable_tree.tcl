@@ -36,7 +36,9 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    # buffer_ports may give scan_en an input buffer of the HB3xp67 kind,
+    # since the clock gates load it from synthesis on.
+    if {[string match BUF* $master] || ([string match HB* $master] && [string match input* [$inst getName]])} {
       lappend old_buffers $inst
       lappend pending [[$inst findITerm Y] getNet]
     } elseif {[regexp {^(INV|HB)} $master]} {

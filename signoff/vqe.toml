@@ -83,7 +83,7 @@ reason = "asynchronous reset pins, each sampled only by its own two-flop synchro
 scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
-reason = "with test_mode high each synchronized reset follows its reset input, which the tester holds inactive through shift and changes only between shift and capture, and the shift mode times both inputs as scan inputs of their own clocks, hold included"
+reason = "with test_mode high each synchronized reset follows its reset input, which the test procedure changes only in shift cycles away from capture, and the shift mode times both inputs as scan inputs of their own clocks"
 
 # ------------------------------------------------------------------
 # Allowed structure

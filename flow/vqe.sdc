@@ -162,6 +162,13 @@ if {$mode eq "shift"} {
   # scan_en, so it is timed as a scan input of its own clock, hold included.
   port_budget $core rst_core_n $scan_budget
   port_budget $cfg  rst_cfg_n  $scan_budget
+  # The reset input also reaches the first stage of its synchronizer. In
+  # test mode the synchronized reset is the input itself, the stages feed
+  # only the bypass mux in vqe_sync, and neither is on a chain, so what the
+  # first stage takes is never seen. Its hold check is left out, as in
+  # function, and setup stays timed.
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.stage1_q*]
+  set_false_path -hold -from [get_ports rst_cfg_n]  -to [get_cells u_cfg_reset_sync.stage1_q*]
 } else {
   # rst_core_n is asynchronous and only reaches the first stage of its
   # synchronizer, so it gets a wire bound of one functional clk_core period.

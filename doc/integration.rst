@@ -285,8 +285,9 @@ register groups are gated by a change of their input. In idle, with both clocks
 running and the streams and the ring quiet, every gated group is closed, and
 only the tree up to the gates, the small ungated control groups and leakage
 draw power. The idle figure of section 8 is measured in this state.
-``test_mode`` opens every gate. The gating is that of the Armavir-VQE
-specification, sections 2.10, 7 and 12.
+In test, ``scan_en`` opens every gate while the chains shift (section 7).
+The gating is that of the Armavir-VQE specification, sections 2.10, 7
+and 12.
 
 5. Resets
 =========
@@ -334,10 +335,10 @@ send it again from its first beat. A register reset alone returns CTRL to
 0x0000000F and drops an AXI4-Lite transaction in progress with no response,
 so the top's master must abandon that transaction. The streams continue,
 and a row or load that starts during the register reset uses the reset
-values of LANE_ENABLE and LOAD_SELECT. With ``test_mode`` high both
-synchronized resets are held inactive. The full rules are those of the
-Armavir-VQE interface datasheet, section 9, and the Armavir-VQE
-specification, section 6.2.
+values of LANE_ENABLE and LOAD_SELECT. With ``test_mode`` high each
+synchronized reset follows its reset input directly (section 7). The full
+rules are those of the Armavir-VQE interface datasheet, section 9, and the
+Armavir-VQE specification, section 6.2.
 
 6. Port timing
 ==============
@@ -369,15 +370,14 @@ reference register (``g_lane[0].u_lane.tree_carry_q[5]`` for
 constraints).
 
 In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
-the functional ports to 400 ps, and the scan ports and ``test_mode`` take
-half the shift period, 5,000 ps. The shift-mode constraints keep the
-functional budgets above on the functional ports. They count from the same
-reference registers as the functional constraints of their corner, as
-sign-off's shift mode does. Unlike sign-off's shift mode they leave
-``test_mode`` out of case analysis and time it at both values, since with
-``test_mode`` held at 1 the kit's clock gates pass no edge in OpenSTA and
-a session would leave the registers behind the gates unclocked (section 7).
-``scan_en`` is timed in shift mode against its budget of 5,000 ps.
+the functional ports to 400 ps, and the scan ports, ``test_mode`` and both
+reset inputs take half the shift period, 5,000 ps, with 0 as the minimum
+and hold checked. The resets count from their own clocks there, since in
+test they pass the synchronizers' bypass straight to the registers (section
+7). The shift-mode constraints keep the functional budgets above on the
+functional ports, hold ``test_mode`` at 1 and leave ``scan_en`` free. They
+count from the same reference registers as the functional constraints of
+their corner, as sign-off's shift mode does.
 
 6.2 Timing models
 -----------------
@@ -443,42 +443,43 @@ The chains hold 7,512 of the 7,516 registers. The four registers of the two
 reset synchronizers are not on a chain. Every hop runs from QN to SI, so a
 chain of odd length delivers its data inverted at ``scan_out``.
 
-In shift mode ``test_mode`` and ``scan_en`` are both high, ``clk_core`` runs
-at 100 MHz and ``clk_cfg`` at 50 MHz. ``test_mode`` holds both synchronized
-resets inactive and opens every clock gate, and ``scan_en`` selects the scan
-input of every scan register. In function both are held at 0.
+The test procedure is that of the Armavir-VQE interface datasheet, section
+11. ``test_mode`` is held high through the test and selects the bypass of
+both reset synchronizers, so that each synchronized reset follows its reset
+input. ``scan_en`` selects the scan input of every scan register and is the
+test enable of every clock gate, so the gates stand open while the chains
+shift and follow their functional enables in the capture cycle. The top
+holds both reset inputs high while the chains shift and sets them for the
+capture cycle. ``clk_core`` shifts at 100 MHz and ``clk_cfg`` at 50 MHz,
+and the capture edge is one on which both clocks rise. In function
+``test_mode`` and ``scan_en`` are held at 0.
 
-``scan_en`` reaches the 7,512 SE pins through a balanced tree of its own:
-the port buffer (BUFx4), two BUFx12, eight BUFx8, 64 BUFx4 and 512 BUFx2
-at the centres of the groups that halving the pins' box gives, so every SE
-pin is five buffers from the port and no buffer drives more than 15 pins.
-Its delay from the port to the farthest pin
-(``g_lane[1].u_lane.operand_weights_q[26]``) is given in the following
-table, as the late arrival with the OCV derate (r18).
-
-======  ==========  ========================
-Corner  Delay (ps)  Share of the 10 ns shift
-======  ==========  ========================
-SS      481.3       4.81%
-FF      258.9       2.59%
-======  ==========  ========================
+``scan_en`` reaches 7,702 SE pins, those of the 7,512 scan registers and of
+the 190 clock gates, through a balanced tree of its own: the port buffer
+(BUFx4), two BUFx12, eight BUFx8, 64 BUFx4 and 512 BUFx2 at the centres of
+the groups that halving the pins' box gives, so every SE pin is five
+buffers from the port and no buffer drives more than 16 pins. Its delay
+from the port to the farthest pin, the SE pin of the clock gate
+``g_lane[0].u_lane.u_tree_carry_gate``, is 503.5 ps at SS as the late
+arrival with the OCV derate, 5.0% of the 10 ns shift period. That figure is
+measured on the clock tree database with parasitics estimated from
+placement. The shift mode reads 4,184 ps of setup and 113.6 ps of hold
+slack on the scan enable paths there.
 
 The shift mode of the sign-off and the hand-off shift constraints time
-``scan_en`` from its port with the scan port budget (half of the 10 ns
-shift period), so a change of ``scan_en`` between shift and capture must
-reach the block's pin no later than that budget before the ``clk_core``
-edge that needs the new value. The functional mode holds it at 0.
+``scan_en`` and both reset inputs from their ports with the scan port budget
+(half of the 10 ns shift period), so a change between shift and capture
+must reach the block's pin no later than that budget before the edge that
+needs the new value. The functional mode holds ``scan_en`` at 0 and takes
+the resets through their synchronizers.
 
 The hand-off shift constraints (``vqe_shift_SS.sdc``, ``vqe_shift_FF.sdc``)
-leave ``test_mode`` out of case analysis and time it at both values. With
-``test_mode`` held at 1, OpenSTA passes no rising edge through the kit's
-ICG cells and leaves every register behind a clock gate without a clock
-arrival (6,884 of 7,526 register clock pins in a trial), so a top that sets
-``test_mode`` to 1 by case analysis in its own shift mode must not let that
-constant reach the block's ``test_mode`` pin in OpenSTA; it can time the
-pin at both values instead, as these constraints do. ``make views`` reads
-each file alone with ``vqe.v`` and the corner's SPEF and checks that every
-register clock pin has a clock arrival.
+hold ``test_mode`` at 1 and leave ``scan_en`` free. OpenSTA passes no
+rising edge through one of the kit's ICG cells whose SE pin is held at 1,
+so a top must not hold ``scan_en`` at 1 by case analysis in its own shift
+mode, or the registers behind the block's clock gates lose their clock
+arrival there. ``make views`` reads each file alone with ``vqe.v`` and the
+corner's SPEF and checks that every register clock pin has a clock arrival.
 
 8. Power
 ========
@@ -549,3 +550,6 @@ The limits and the checks not made are listed below with their reasons.
   grid has not been analysed, because sign-off checks the block alone.
 - The worst slew at SS is 0.2896 ns (limit 0.32 ns), over the margin of
   0.288 ns that release 1.0 kept, on one data pin in lane 2.
+- Scan is checked by a shift through every chain and one capture cycle on
+  chosen registers (four clock-gate groups and eight free registers). No
+  ATPG pattern set has been generated and no fault coverage measured.

@@ -52,8 +52,8 @@ Port                      Width  Dir   Clock     Edge   Input / output (ps)
 ``ring_in_side``          16     in    clk_core  west   550
 ``ring_out_data``         256    out   clk_core  east   550
 ``ring_out_side``         16     out   clk_core  east   550
-``scan_en``               1      in    clk_core  south  shift mode only
-``test_mode``             1      in    static    south  0 in function
+``scan_en``               1      in    clk_core  south  test (section 11)
+``test_mode``             1      in    static    south  1 in test
 ``scan_in``               8      in    clk_core  south  shift mode only
 ``scan_out``              8      out   clk_core  south  shift mode only
 ========================  =====  ====  ========  =====  ====================
@@ -380,9 +380,39 @@ peak.
 11. Test and scan
 =================
 
-With ``test_mode`` high the synchronized resets are held inactive and every
-clock gate is open. With ``scan_en`` high as well, every register except the
-four reset synchronizer registers shifts on one of eight chains, from
-``scan_in[n]`` to ``scan_out[n]``. The register file's ``clk_cfg`` registers
-form a chain of their own. The chains are stitched after placement, and the
-shift is checked by the project's scan simulation.
+The block is full scan. Every register except the four reset synchronizer
+registers is a scan register on one of eight chains, from ``scan_in[n]`` to
+``scan_out[n]``, and the register file's ``clk_cfg`` registers form a chain
+of their own. The chains are stitched after placement.
+
+``test_mode`` is held high through the whole test. It selects the bypass of
+both reset synchronizers, so that each synchronized reset follows its reset
+input directly. ``scan_en`` selects the scan input of every scan register
+and is the test enable of every clock gate. While it is high every gate is
+open, and while it is low each gate follows its functional enable.
+
+A test pattern is shifted in, captured in one cycle and shifted out, with
+the pin values given in the following table.
+
+==========  =============  ===========  ==============================  =====================================
+Phase       ``test_mode``  ``scan_en``  ``rst_core_n``, ``rst_cfg_n``   Clocks
+==========  =============  ===========  ==============================  =====================================
+Shift in    1              1            1                               ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+Capture     1              0            pattern value                   one rising edge of each clock
+Shift out   1              1            1                               ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+==========  =============  ===========  ==============================  =====================================
+
+In capture the registers load their functional next state, the clock gates
+pass only the edges that their enables allow, and a reset input held low
+acts on its domain's registers as a synchronous reset does in function.
+``scan_en`` and the reset inputs change only between shift and capture.
+Each is an input of its own clock in test (``rst_cfg_n`` of ``clk_cfg``, the
+others of ``clk_core``), with an input delay of 0 to 5,000 ps, half the
+``clk_core`` shift period, counted from the mean clock arrival like every
+port budget.
+
+The capture edge must be one on which ``clk_cfg`` rises with ``clk_core``,
+so that both domains capture once. The project's scan simulation shifts a
+pattern through every chain and then checks one capture cycle, in which
+registers behind a closed clock gate keep their contents and free registers
+load their D inputs.

@@ -401,7 +401,8 @@ offered in the first cycle after reset ends is taken normally.
 
 Every clock gate whose group holds reset state also has the synchronized reset
 in its enable. A closed gate would otherwise keep stale state through a reset.
-With ``test_mode`` high both synchronized resets are held inactive.
+With ``test_mode`` high each synchronized reset follows its reset input
+directly, past the two registers (section 7).
 
 A core reset alone empties every FIFO and pipeline and clears the counters,
 while the register file keeps its contents. A register reset alone returns
@@ -412,15 +413,36 @@ reset alone are stated in the interface datasheet, section 9.
 =================
 
 The two modes are ``func`` and ``shift``. In ``func`` both ``test_mode`` and
-``scan_en`` are 0. In ``shift`` both are 1, and the clocks run at the shift
-periods of section 6.1 (100 MHz for ``clk_core``).
+``scan_en`` are 0. In ``shift`` ``test_mode`` is 1 and the clocks run at the
+shift periods of section 6.1 (100 MHz for ``clk_core``). ``scan_en`` is 1
+while the chains shift and 0 for the capture cycle between shift in and
+shift out, so the shift mode times it from its port rather than holding it.
+The capture cycle's other paths are the functional ones, which the shift
+mode also times at the shift periods.
 
 The design is full scan. Every register except the four synchronizer
 registers is a scan register on one of eight chains, from ``scan_in[n]`` to
 ``scan_out[n]``. The ``clk_cfg`` registers form a chain of their own, and no
 chain mixes the two clocks. The chains are stitched after placement.
-``test_mode`` holds the synchronizer outputs inactive and opens every clock
-gate through its test enable.
+
+The test controls act as given in the following table.
+
+=============  ==========================  ==================================
+Signal         High                        Low
+=============  ==========================  ==================================
+``test_mode``  Each synchronized reset     Each synchronized reset is the
+               follows its reset input     output of its two registers
+               directly
+``scan_en``    Scan registers take SI,     Scan registers take D, clock
+               every clock gate is open    gates follow their enables
+=============  ==========================  ==================================
+
+The tester holds both reset inputs high while the chains shift and sets
+them for the capture cycle, so the reset logic and the logic whose only
+load is a clock gate's enable are both observed by scan. ``scan_en`` and
+the reset inputs change only between shift and capture, and the shift
+mode times them as inputs of their clocks with half the ``clk_core`` shift
+period as their budget.
 
 Clock gates are instantiated by hand through ``vqe_clock_gate``, which holds
 the kit's ICGx1_ASAP7_75t_R, for every register group of 16 to 64 flops that
@@ -648,12 +670,15 @@ does not measure, as listed in the following table.
 ===========================  ==================================================
 Script                       Passes when
 ===========================  ==================================================
-Scan shift simulation        A pattern shifts through every one of eight chains
+Scan simulation              A pattern shifts through every one of eight
+                             chains, and in one capture cycle the registers
+                             behind a closed gate hold and free ones load D
 Four-state reset simulation  No control output is unknown after reset (Icarus)
 Power ratios                 Idle and partial-load ratios meet section 12
 SLVT share                   SLVT cells are at or below 28% of cells
 Floorplan check              Utilization, halos, pin sides, macro orientation,
-                             chains and routing layers match section 8
+                             chains and routing layers match section 8, and
+                             every SE pin is on the ``scan_en`` tree
 Skew and insertion delay     ``clk_cfg`` insertion delay at the register file
                              is within 30 ps of that of ``clk_core``
 ===========================  ==================================================

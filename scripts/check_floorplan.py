@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.py
-# Floorplan, pin, macro and scan chain checks
+# Floorplan, pin, macro, scan chain and test control checks
 # ============================================================================
 #
 # Run inside OpenROAD's Python:
@@ -324,6 +324,49 @@ def check_chains(block):
           f"{len(visited)} of {len(scan_flops)} scan flops" + (f", missing {sorted(missing)[:3]}" if missing else ""))
 
 
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+def reached_pins(block, port, through):
+    """(instance, master, pin) of every load behind the port, through the cells named"""
+    bterm = block.findBTerm(port)
+    pending = [bterm.getNet()] if bterm is not None and bterm.getNet() is not None else []
+    found, seen = [], set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for load in driven_loads(net):
+            inst = load.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith(through) and load.getMTerm().getName() == "A":
+                pending.append(inst.findITerm("Y").getNet())
+            else:
+                found.append((inst.getName(), master, load.getMTerm().getName()))
+    return found
+
+
+def check_test_controls(block):
+    se_pins = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()
+               if inst.getMaster().getName().startswith(("SDFH", "ICG")) and inst.findITerm("SE") is not None}
+    gates = sum(1 for master in se_pins.values() if master.startswith("ICG"))
+
+    loads = reached_pins(block, "scan_en", ("BUF", "HB"))
+    on_tree = {name for name, _, pin in loads if pin == "SE"}
+    missing = sorted(set(se_pins) - on_tree)
+    others = [f"{name}/{pin}" for name, _, pin in loads if pin != "SE"]
+    check("scan_en tree", bool(se_pins) and not missing and not others,
+          f"{len(on_tree)} of {len(se_pins)} SE pins ({len(se_pins) - gates} scan flops, {gates} clock gates) "
+          f"behind buffers" + (f", missing {missing[:3]}" if missing else "") + (f", other loads {others[:3]}" if others else ""))
+
+    # test_mode only selects the synchronizers' reset bypass.
+    loads = reached_pins(block, "test_mode", ("BUF", "HB", "INV"))
+    enables = [f"{name}/{pin}" for name, _, pin in loads if pin == "SE"]
+    check("test_mode loads", bool(loads) and not enables,
+          f"{len(loads)} cell inputs" + (f", of which {len(enables)} SE pins: {enables[:3]}" if enables else ", no SE pin"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
@@ -338,6 +381,7 @@ def main():
     check_macros(placed)
     check_pins(placed)
     check_chains(placed)
+    check_test_controls(placed)
 
     failed = results.count(False)
     print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")

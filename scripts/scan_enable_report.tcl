@@ -6,13 +6,15 @@
 # Run through ORFS's run target with both corners loaded:
 #   ... run RUN_SCRIPT=scripts/scan_enable_report.tcl SCAN_ENABLE_ODB=... SCAN_ENABLE_SPEF=...
 # The scan shift constraints are read (scan_en timed from its port), with
-# the extracted parasitics at both corners. The report gives the buffers of
-# the tree by level, the fanout, the delay from the port to every SE pin at
-# the slow corner with the constraints' derates, and the setup and hold
-# slack of the scan enable paths. The session exits with an error when a
-# scan flop's SE pin is not reached from the port through buffers, or when
+# the extracted parasitics at both corners, or the placement estimate when
+# SCAN_ENABLE_SPEF is empty (a database before routing). The report gives
+# the buffers of the tree by level, the fanout, the delay from the port to
+# every SE pin at the slow corner with the constraints' derates, and the
+# setup and hold slack of the scan enable paths. The SE pins are those of
+# the scan flops and of the clock gates. The session exits with an error
+# when one of them is not reached from the port through buffers, or when
 # the delay to the farthest SE pin exceeds SCAN_ENABLE_LIMIT_PS.
-foreach name {SCAN_ENABLE_ODB SCAN_ENABLE_SPEF SCAN_ENABLE_LIMIT_PS} {
+foreach name {SCAN_ENABLE_ODB SCAN_ENABLE_LIMIT_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "scan_enable_report: $name is not set"
   }
@@ -25,8 +27,14 @@ set ::clock_tree_built 1
 read_sdc $::env(VQE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SCAN_ENABLE_SPEF)
+if {[info exists ::env(SCAN_ENABLE_SPEF)] && $::env(SCAN_ENABLE_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SCAN_ENABLE_SPEF)
+  }
+  puts "scan_enable_report: extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  puts "scan_enable_report: placement estimate of the parasitics"
 }
 
 # ----------------------------------------------------------------------------
@@ -53,8 +61,8 @@ while {[llength $frontier]} {
     if {[string match BUF* $master]} {
       dict lappend levels [expr {$level + 1}] $master
       lappend frontier [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
-    } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
-      lappend se_pins [list [$inst getName]/SE $level]
+    } elseif {[regexp {^(SDFH|ICG)} $master] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend se_pins [list [$inst getName]/SE $level [string match ICG* $master]]
     } else {
       lappend other "[$inst getName]/[[$iterm getMTerm] getName] ($master)"
     }
@@ -62,12 +70,17 @@ while {[llength $frontier]} {
   set max_fanout [expr {max($max_fanout, $fanout)}]
 }
 set scan_flops 0
+set clock_gates 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
     incr scan_flops
+  } elseif {[string match ICG* $master]} {
+    incr clock_gates
   }
 }
-puts "scan_enable_report: $scan_flops scan flops, [llength $se_pins] SE pins reached from scan_en"
+puts "scan_enable_report: $scan_flops scan flops and $clock_gates clock gates,\
+  [llength $se_pins] SE pins reached from scan_en"
 set total 0
 foreach level [lsort -integer [dict keys $levels]] {
   set masters [dict create]
@@ -98,17 +111,28 @@ set port_arrival [sta::time_sta_ui [$path arrival]]
 puts [format "scan_enable_report: arrival at the scan_en port %.1f ps (input delay from the reference register)" $port_arrival]
 set worst 0.0
 set worst_pin ""
+set gate_worst 0.0
+set gate_worst_pin ""
 foreach item $se_pins {
-  set pin [get_pins [lindex $item 0]]
+  lassign $item name level is_gate
+  set pin [get_pins $name]
   foreach edge {rise fall} {
     set arrival [get_property $pin arrival_max_$edge]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival - $port_arrival > $worst} {
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    if {$arrival - $port_arrival > $worst} {
       set worst [expr {$arrival - $port_arrival}]
-      set worst_pin [lindex $item 0]
+      set worst_pin $name
+    }
+    if {$is_gate && $arrival - $port_arrival > $gate_worst} {
+      set gate_worst [expr {$arrival - $port_arrival}]
+      set gate_worst_pin $name
     }
   }
 }
 puts [format "scan_enable_report: port to farthest SE pin %.1f ps at %s (slow corner, late derate)" $worst $worst_pin]
+puts [format "scan_enable_report: port to farthest clock gate SE pin %.1f ps at %s" $gate_worst $gate_worst_pin]
 report_checks -from [get_ports scan_en] -path_delay max -scenes slow -format full -fields {fanout cap slew}
 report_checks -from [get_ports scan_en] -path_delay min -scenes fast -format end
 set pins [lmap item $se_pins {get_pins [lindex $item 0]}]
@@ -123,8 +147,8 @@ foreach pin $pins {
 puts [format "scan_enable_report: scan enable paths, worst setup %.1f ps, worst hold %.1f ps (shift mode)" $setup $hold]
 
 set errors {}
-if {[llength $se_pins] != $scan_flops} {
-  lappend errors "[expr {$scan_flops - [llength $se_pins]}] SE pins not reached through buffers"
+if {[llength $se_pins] != $scan_flops + $clock_gates} {
+  lappend errors "[expr {$scan_flops + $clock_gates - [llength $se_pins]}] SE pins not reached through buffers"
 }
 if {$worst_pin eq ""} {
   lappend errors "no arrival at any SE pin"

@@ -573,9 +573,10 @@ foreach instance {u0 u1} {
   port_budget clk_core ${instance}_test_mode 500
 }
 
-# The resets are asynchronous and reach only their synchronizers. As in the
-# block's own constraints they start at the clock edge, must arrive within
-# one period and have no hold check.
+# The models are functional, where the resets are asynchronous and reach
+# only their synchronizers. As in the block's functional constraints they
+# start at the clock edge, must arrive within one period and have no hold
+# check.
 foreach instance {u0 u1} {
   port_budget clk_core ${instance}_rst_core_n 0
   port_budget clk_cfg  ${instance}_rst_cfg_n  0

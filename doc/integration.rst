@@ -371,8 +371,10 @@ constraints).
 
 In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
 the functional ports to 400 ps, and the scan ports, ``test_mode`` and both
-reset inputs take half the shift period, 5,000 ps, with 0 as the minimum
-and hold checked. The resets count from their own clocks there, since in
+reset inputs take half the shift period, 5,000 ps, with 0 as the minimum.
+Hold is checked on the scan ports and ``test_mode``, and not on the reset
+inputs, which change only in shift cycles away from capture (section 7).
+The resets count from their own clocks there, since in
 test they pass the synchronizers' bypass straight to the registers (section
 7). The shift-mode constraints keep the functional budgets above on the
 functional ports, hold ``test_mode`` at 1 and leave ``scan_en`` free. They
@@ -449,8 +451,9 @@ both reset synchronizers, so that each synchronized reset follows its reset
 input. ``scan_en`` selects the scan input of every scan register and is the
 test enable of every clock gate, so the gates stand open while the chains
 shift and follow their functional enables in the capture cycle. The top
-holds both reset inputs high while the chains shift and sets them for the
-capture cycle. ``clk_core`` shifts at 100 MHz and ``clk_cfg`` at 50 MHz,
+sets both reset inputs for the capture cycle while the chains shift, and
+changes them only while ``scan_en`` is high, never in the last shift cycle
+before capture or the first after it. ``clk_core`` shifts at 100 MHz and ``clk_cfg`` at 50 MHz,
 and the capture edge is one on which both clocks rise. In function
 ``test_mode`` and ``scan_en`` are held at 0.
 
@@ -468,9 +471,8 @@ slack on the scan enable paths there.
 
 The shift mode of the sign-off and the hand-off shift constraints time
 ``scan_en`` and both reset inputs from their ports with the scan port budget
-(half of the 10 ns shift period), so a change between shift and capture
-must reach the block's pin no later than that budget before the edge that
-needs the new value. The functional mode holds ``scan_en`` at 0 and takes
+(half of the 10 ns shift period), so a change must reach the block's pin
+no later than that budget before the edge that needs the new value. The functional mode holds ``scan_en`` at 0 and takes
 the resets through their synchronizers.
 
 The hand-off shift constraints (``vqe_shift_SS.sdc``, ``vqe_shift_FF.sdc``)

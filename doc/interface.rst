@@ -430,19 +430,26 @@ the pin values given in the following table.
 ==========  =============  ===========  ==============================  =====================================
 Phase       ``test_mode``  ``scan_en``  ``rst_core_n``, ``rst_cfg_n``   Clocks
 ==========  =============  ===========  ==============================  =====================================
-Shift in    1              1            1                               ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+Shift in    1              1            pattern value, set before the   ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+                                        last shift cycle
 Capture     1              0            pattern value                   one rising edge of each clock
-Shift out   1              1            1                               ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+Shift out   1              1            pattern value in the first      ``clk_core`` 100 MHz, ``clk_cfg`` 50 MHz
+                                        shift cycle, then free
 ==========  =============  ===========  ==============================  =====================================
 
 In capture the registers load their functional next state, the clock gates
 pass only the edges that their enables allow, and a reset input held low
 acts on its domain's registers as a synchronous reset does in function.
-``scan_en`` and the reset inputs change only between shift and capture.
-Each is an input of its own clock in test (``rst_cfg_n`` of ``clk_cfg``, the
-others of ``clk_core``), with an input delay of 0 to 5,000 ps, half the
-``clk_core`` shift period, counted from the mean clock arrival like every
-port budget.
+``scan_en`` changes only between shift and capture. A reset input changes
+only while ``scan_en`` is high, and never in the last shift cycle before
+capture or the first one after it, so it is stable for a full cycle on
+either side of the capture edge. While ``scan_en`` is high its value is not
+captured, since every register takes its scan input and every clock gate
+is open. The shift mode's timing relies on this rule and has no hold check
+from the reset inputs. Each of these inputs belongs to its own clock in
+test (``rst_cfg_n`` to ``clk_cfg``, the others to ``clk_core``), with an
+input delay of 0 to 5,000 ps, half the ``clk_core`` shift period, counted
+from the mean clock arrival like every port budget.
 
 The capture edge must be one on which ``clk_cfg`` rises with ``clk_core``,
 so that both domains capture once. The project's scan simulation shifts a

@@ -466,12 +466,14 @@ Signal         High                        Low
                every clock gate is open    gates follow their enables
 =============  ==========================  ==================================
 
-The tester holds both reset inputs high while the chains shift and sets
-them for the capture cycle, so the reset logic and the logic whose only
-load is a clock gate's enable are both observed by scan. ``scan_en`` and
-the reset inputs change only between shift and capture, and the shift
-mode times them as inputs of their clocks with half the ``clk_core`` shift
-period as their budget.
+The tester sets both reset inputs for the capture cycle while the chains
+shift, so the reset logic and the logic whose only load is a clock gate's
+enable are both observed by scan. ``scan_en`` changes only between shift
+and capture. A reset input changes only while ``scan_en`` is high, and not
+in the last shift cycle before capture or the first after it. The shift
+mode times both as inputs of their clocks with half the ``clk_core`` shift
+period as their budget, and by that rule has no hold check from the reset
+inputs.
 
 Clock gates are instantiated by hand through ``vqe_clock_gate``, which holds
 the kit's ICGx1_ASAP7_75t_R, for every register group of 16 to 64 flops that

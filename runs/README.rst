@@ -33,6 +33,8 @@ r16a   d813a10*  final report       -1.6      n/a        +2.5      0            
 r16b   da83027*  global route       -6.1      n/a        +5.05     0            n/a    n/a
 r17    3897285   sign-off           +2.9      0          -9.1      0            0      12,420 um2, 57%
 r18    0ac6c4d   release            +10.8     0          +2.6      0            0      12,386 um2, 57%
+r19f   4df772b*  detailed place     +10.6     0          -30.1     not routed   n/a    11,987 um2, 55%
+r19    75f33f8   clock tree         -6.7      -38        +4.9      not routed   n/a    12,267 um2, 56%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -67,6 +69,10 @@ flags through global routing, timed by the flow. r17 is ``make signoff``
 from a clean checkout of 3897285, which failed one hold end point, the
 port skew and the record; r18 is ``make signoff`` from a clean checkout of
 0ac6c4d, the build of release 1.1. Their record is ``r18_release.rst``.
+r19f places the frozen RTL from before the clock gates took ``scan_en``
+(from the working tree, marked \*), and r19 is ``make place`` and ``make
+cts`` of the RTL of 3780f12 at 75f33f8. Their record is
+``r19_scan_capture.rst``.
 
 2. Records
 ==========
@@ -101,3 +107,6 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
   margins from the measured slack movement, the hold-cell classes, the
   scan chains, the clock and scan enable trees, the release run; picture
   ``r18_routed.png``, paths ``r18_worst_paths.txt``.
+- ``r19_scan_capture.rst``: r19f and r19, the capture cycle of the scan
+  check on both RTLs and on gates tied open, the scan enable tree over the
+  clock gates, the shift-mode reset constraints and the clock tree.

@@ -371,10 +371,9 @@ constraints).
 
 In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
 the functional ports to 400 ps, and the scan ports, ``test_mode`` and both
-reset inputs take half the shift period, 5,000 ps, with 0 as the minimum.
-Hold is checked on the scan ports and ``test_mode``, and not on the reset
-inputs, which change only in shift cycles away from capture (section 7).
-The resets count from their own clocks there, since in
+reset inputs take half the shift period, 5,000 ps, with 0 as the minimum
+and hold checked, except from each reset input to its own synchronizer's
+first stage, whose value test mode never uses. The resets count from their own clocks there, since in
 test they pass the synchronizers' bypass straight to the registers (section
 7). The shift-mode constraints keep the functional budgets above on the
 functional ports, hold ``test_mode`` at 1 and leave ``scan_en`` free. They

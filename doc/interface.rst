@@ -445,8 +445,7 @@ only while ``scan_en`` is high, and never in the last shift cycle before
 capture or the first one after it, so it is stable for a full cycle on
 either side of the capture edge. While ``scan_en`` is high its value is not
 captured, since every register takes its scan input and every clock gate
-is open. The shift mode's timing relies on this rule and has no hold check
-from the reset inputs. Each of these inputs belongs to its own clock in
+is open. Each of these inputs belongs to its own clock in
 test (``rst_cfg_n`` to ``clk_cfg``, the others to ``clk_core``), with an
 input delay of 0 to 5,000 ps, half the ``clk_core`` shift period, counted
 from the mean clock arrival like every port budget.

@@ -472,8 +472,7 @@ enable are both observed by scan. ``scan_en`` changes only between shift
 and capture. A reset input changes only while ``scan_en`` is high, and not
 in the last shift cycle before capture or the first after it. The shift
 mode times both as inputs of their clocks with half the ``clk_core`` shift
-period as their budget, and by that rule has no hold check from the reset
-inputs.
+period as their budget, hold included.
 
 Clock gates are instantiated by hand through ``vqe_clock_gate``, which holds
 the kit's ICGx1_ASAP7_75t_R, for every register group of 16 to 64 flops that

@@ -158,16 +158,17 @@ port_budget $core test_mode $scan_budget
 if {$mode eq "shift"} {
   # In test mode each reset input passes the bypass of its synchronizer and
   # reaches every register that its reset clears, so it is timed as a scan
-  # input of its own clock. The test procedure changes a reset input only
-  # in a shift cycle (scan_en high) that is neither the last before capture
-  # nor the first after it. At every edge with scan_en high the scan muxes
-  # select SI and the clock gates stand open, so the reset value is not
-  # captured; at a capture edge the input has been stable for at least one
-  # full cycle before and after. No hold check from the reset inputs can
-  # therefore fail in test, and they are false paths for hold.
+  # input of its own clock, hold included. The test procedure changes it
+  # only in shift cycles away from capture.
   port_budget $core rst_core_n $scan_budget
   port_budget $cfg  rst_cfg_n  $scan_budget
-  set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+  # The reset input also reaches the first stage of its synchronizer. In
+  # test mode the synchronized reset is the input itself, the stages feed
+  # only the bypass mux in vqe_sync, and neither is on a chain, so what the
+  # first stage takes is never seen. Its hold check is left out, as in
+  # function, and setup stays timed.
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.stage1_q*]
+  set_false_path -hold -from [get_ports rst_cfg_n]  -to [get_cells u_cfg_reset_sync.stage1_q*]
 } else {
   # rst_core_n is asynchronous and only reaches the first stage of its
   # synchronizer, so it gets a wire bound of one functional clk_core period.

@@ -11,6 +11,65 @@ level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
 ![Routed layout of r18, the release 1.1 build](runs/r18_routed.png)
 
+## Release 1.2
+
+Release 1.2 mends the RTL where it broke the interface datasheet, in one
+new layout of the mended RTL. The RTL, testbench and constraints of this
+release are those of the newest commit on main; the figures of its layout
+come from run r20, `make signoff NUM_CORES=12` from a clean clone of
+7f7a150 into an empty build folder. Section "Status of release 1.2" below
+says what r20 reached and what stays open. Record: `runs/r20_release.rst`.
+
+### RTL changes after freeze
+
+The changes are listed below with the datasheet rule that each one
+mends and the test that shows it.
+
+| Change | Rule (interface datasheet) | Test |
+|---|---|---|
+| Rows and loads ordered by the handshakes of their first beats, wherever either waits in the block | 5.3 | `loads`: a load behind another load; a row waiting for the row limit with a load 0, 1 or 2 cycles after it, each resource |
+| LANE_ENABLE sampled at the row's first-beat handshake and carried through the skid buffer; BEAT_COUNT counts port handshakes | 3.2 | `lanes`: CTRL written to a new mask and to zero while a first beat waits |
+| CTRL's reset values seen by the core from the cycle the register domain enters reset | 9.1, 9.3 | `reset_cfg`: a row and a load in each of the first four cycles of a register reset |
+| BUSY covers the skid buffers, the open row, the realignment slots, the results and each transfer up to its last write | 6.1 | `csr`: STATUS at every spacing from a row's first beat to its last result, alone and behind a transfer; BUSY_CYCLES |
+| Scale FIFO of nine entries per lane (six) | 10 | `lanes`: masks 0x8 and 0xE with scales four groups early, uniform and conflict-free indices |
+| Clock-gate test enables from `scan_en`; synchronized resets follow their inputs in test mode | 11 | scan check: one capture cycle between shift in and shift out |
+
+Each of these tests failed on the RTL of release 1.1 (db04986) and passes
+on the mended RTL: the bench phases under `signoff run --only design,bench`
+from a scratch copy of the tree with the 1.1 RTL (first failing lines in
+the r20 record, section 2), and the scan capture check on a placed netlist
+of the 1.1 RTL (`FAIL scan_capture: 128 errors`, registers behind closed
+clock gates changed; record `runs/r19_scan_capture.rst`). Every earlier
+test, seed and check is kept. On the mended RTL, coverage is 99.86% of
+lines and 99.28% of branches, and the mutants 30 of 30 and 19 of 20 in
+control logic (bars 26 and 14). The control survivor is mutant 93, the
+reset of the gather's read pipeline held off: it shows only after a core
+reset shorter than three cycles, which the interface datasheet (section
+9.1) does not allow, so no legal test catches it (r20 record, section 2).
+
+With the clock gates on `scan_en` and the resets following their inputs
+in test mode, the scan enable tree reaches the SE pins of the clock gates
+as well, and the shift mode times both reset inputs from their ports as
+scan inputs of their clocks, hold included except to each synchronizer's
+own first stage. The test procedure (interface datasheet, section 11)
+changes a reset input only in shift cycles away from capture.
+
+The scale FIFO size is derived in the specification, section 2.1: nine
+entries cover four early scales, the group of the accepted beat and the
+four groups that the 14 codewords a lane can hold between acceptance and
+issue span. Rows and loads are ordered by 2-bit counters of first-beat
+handshakes on each side (specification, section 2.5).
+
+### Status of release 1.2
+
+Run r20 was in detailed routing when this was written, so no figure of
+the 1.2 layout is given here yet, and release 1.2 is not signed off. The
+trial t20 of the same RTL and placement (the flow of the scan work from a
+working tree) reached global routing with no overflow, 23.78% routing
+usage, setup -16.1 ps and hold +6.1 ps at the flow's global-route
+estimate (r20 record, section 1). The targets of releases 1.1 and 1.0 below
+were met by their own layouts and are not yet measured on this RTL.
+
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. It recovers the area and

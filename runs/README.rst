@@ -35,6 +35,8 @@ r17    3897285   sign-off           +2.9      0          -9.1      0            
 r18    0ac6c4d   release            +10.8     0          +2.6      0            0      12,386 um2, 57%
 r19f   4df772b*  detailed place     +10.6     0          -30.1     not routed   n/a    11,987 um2, 55%
 r19    75f33f8   clock tree         -6.7      -38        +4.9      not routed   n/a    12,267 um2, 56%
+t20    e216423*  global route       -16.1     n/a        +6.1      0            n/a    n/a
+r20    7f7a150   detailed route     n/a       n/a        n/a       0            n/a    n/a
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -73,6 +75,10 @@ r19f places the frozen RTL from before the clock gates took ``scan_en``
 (from the working tree, marked \*), and r19 is ``make place`` and ``make
 cts`` of the RTL of 3780f12 at 75f33f8. Their record is
 ``r19_scan_capture.rst``.
+t20 is a trial of the mended RTL with the scan work's flow files copied in
+before they were committed (marked \*), through global routing; r20 is
+``make signoff`` from a clean clone of 7f7a150, the build of release 1.2.
+Their record is ``r20_release.rst``.
 
 2. Records
 ==========
@@ -110,3 +116,5 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
 - ``r19_scan_capture.rst``: r19f and r19, the capture cycle of the scan
   check on both RTLs and on gates tied open, the scan enable tree over the
   clock gates, the shift-mode reset constraints and the clock tree.
+- ``r20_release.rst``: the RTL repairs of release 1.2, their tests and
+  first failing lines on the 1.1 RTL, mutant 93, trial t20 and run r20.

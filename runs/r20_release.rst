@@ -1,0 +1,107 @@
+==============================================================
+r20: RTL repairs after freeze, release 1.2
+==============================================================
+
+1. Runs
+=======
+
+Release 1.2 is one new layout of the mended RTL. The runs that decided it
+are the following.
+
+- Bench runs: ``signoff run signoff/vqe.toml --only design,bench`` on the
+  mended RTL and on a scratch copy of the tree with the RTL of release 1.1
+  (db04986, with the new testbench and cases), and ``--only
+  design,bench,coverage,mutants -j 6`` on the mended RTL (section 2).
+- Trial t20: ``make cts NUM_CORES=4`` and the global route of the flow
+  from a detached work tree at e216423 (mended RTL) with the flow files of
+  the scan work copied in before they were committed (marked \* in the run
+  table). It stopped once in global placement, where ``buffer_ports`` had
+  given ``scan_en`` an HB3xp67 input buffer that the scan enable tree did
+  not expect (fixed in fda6a5a), and then reached global routing.
+- r20: ``make signoff NUM_CORES=12`` from a clean clone of 7f7a150 into an
+  empty build folder, started at 19:16 (section 3).
+- CI: ``.ci/run`` on a clean clone of 1f8f3f5 (empty HOME, six cores at
+  low priority beside r20) failed in 33 min on the early sign-off's
+  constrained check alone (``fail port_hold: 2 ports are timed against a
+  clock for setup, with hold cut``): 7f7a150 had cut hold from both reset
+  inputs in shift mode. 863f4b8 restores hold on them, cut only to each
+  synchronizer's first stage; the early run on the same placement then
+  passed (constrained 19 of 19). That change touches only the shift branch
+  of the constraints, which no flow stage reads.
+
+2. RTL changes and their tests
+==============================
+
+Each test below is a new phase of an existing bench run (twelve runs, 2.0 s
+of simulation for all of them). On the RTL of release 1.1 each fails with
+the first line given; on the mended RTL each passes.
+
+==========================  ==========  =====================================================
+Change                      Run         First failing line on the 1.1 RTL
+==========================  ==========  =====================================================
+Row and load order          loads       ``cycle 9214: result beat 108: expected
+                                        0001b0000cc6ad513, got 0001b0000cc00edf8 (lane 0,
+                                        row 27)``
+Mask at the handshake       lanes       ``BEAT_COUNT 10288 with 10290 index beats taken at
+                                        the port``; the row after the mask write gave lanes
+                                        1 to 3 (row 53); with a zero mask the row was lost
+CTRL reset value            reset_cfg   ``cycle 2324: result beat 18: expected
+                                        000060000c3919f3c, got 0000600027fc00000 (lane 2,
+                                        row 6)``
+BUSY and BUSY_CYCLES        csr         ``STATUS read at edge 2608, 0 cycles from the first
+                                        beat of row 0: BUSY 0, expected 1``
+Scale FIFO depth            lanes       ``stream_4 mask 8: sustained throughput 0.582 is
+                                        below 0.75``
+Clock-gate test enables     scan check  ``ERROR capture: state not reached, 118 gated
+                                        registers and 0 free registers with a new D``
+                                        (placed netlist of the 1.1 RTL; record
+                                        ``r19_scan_capture.rst``)
+==========================  ==========  =====================================================
+
+Throughput of full rows with every scale four groups early, ISSUE_COUNT
+over cycles from the second row's first beat to the last row's last beat:
+
+============  ===========  ===========
+Case          1.1 RTL      Mended RTL
+============  ===========  ===========
+0x8 uniform   0.582        1.000
+0x8 own banks 0.582        1.000
+0xE uniform   0.544        0.881
+0xE own banks 0.601        1.000
+============  ===========  ===========
+
+Coverage on the mended RTL: lines 99.86% (731 of 732), branches 99.28% (276
+of 278); the two branches not reached are a row error and a load error in
+the same cycle (``vqe_csr``) and the test-mode arm of the synchronizer
+(``vqe_sync``), which no functional run takes. Mutants: 30 of 30, control
+19 of 20.
+
+The surviving control mutant is 93, the reset of the gather's read
+pipeline (``vqe_gather.sv``, ``read_valid`` and ``data_valid_q``) stuck
+off. A pop in flight when the core reset starts then reaches a
+realignment slot two cycles later, where the reset of the slot flags and
+pointers, still active, removes it; only a core reset shorter than three
+cycles would let the stray codeword through. The interface datasheet
+(section 9.1) requires four cycles, so no legal test can catch it. It is
+not equivalent under all inputs, and stays a survivor.
+
+3. Trial t20 and run r20
+========================
+
+t20 placed the mended RTL at 55% utilization (39,912 synthesized cells
+against 39,180 for release 1.1), with 7,662 scan registers and 202 clock
+gates on the scan enable tree (7,864 SE pins). At the clock tree the
+``clk_cfg`` to ``clk_core`` match at the register file read -28.5 ps at SS
+and -9.1 ps at FF (limit 30 ps) after eight delay buffers on the
+``clk_cfg`` root. The flow's repair after the tree left setup at -8.75 ps
+and hold at -101.9 ps, on ring input paths whose setup and hold windows
+overlap at the placement estimate. The repair after global routing fixed
+every hold end point (worst +6.1 ps on a scan link, the scan margin) and
+left setup at -16.1 ps on the flow's estimate, where a session of its own
+on the same database and constraints read -0.08 ps at the slow corner on
+``u_load.g_skid_data[1].spare_half_q[35]``, followed by the index unit's
+lane and scale FIFO clock-gate enables (+0.7 and +0.8 ps). Global routing
+had no overflow (23.78% usage).
+
+r20 repeats t20 through global routing figure for figure (the same placed
+slack of +48.33 ps, the same clock balance and global-route slack).

@@ -30,6 +30,10 @@ session, as follows.
       openroad -no_splash -no_init -threads 2 -exit scripts/integration_figures.tcl
 
 The timing, power and IR drop figures are those of r18's sign-off report.
+The RTL of release 1.2 adds registers and clock gates, so its layout (run
+r20) differs from r18's. Its figures are given in the r20 run record, and
+this datasheet keeps r18's, apart from the scan enable tree of section 7,
+which is that of run r19's clock tree (RTL of commit 3780f12).
 Release 1.1 changed the flow only: the outline, the supply grid and the
 pin placement are the same inputs as in release 1.0 (run r15), and r18's
 figures for them equal r15's.
@@ -464,7 +468,7 @@ buffers from the port and no buffer drives more than 16 pins. Its delay
 from the port to the farthest pin, the SE pin of the clock gate
 ``g_lane[0].u_lane.u_tree_carry_gate``, is 503.5 ps at SS as the late
 arrival with the OCV derate, 5.0% of the 10 ns shift period. That figure is
-measured on the clock tree database with parasitics estimated from
+measured on run r19's clock tree database with parasitics estimated from
 placement. The shift mode reads 4,184 ps of setup and 113.6 ps of hold
 slack on the scan enable paths there.
 

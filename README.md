@@ -295,10 +295,10 @@ reference model's self-test, the function checks of the sign-off command
 and the flow through placement with its constraint checks, the early sign-off
 run and the floorplan check. `.ci/run` runs the function checks and the flow
 side by side (`make -j2`, half of the machine's threads each). Through
-`.ci/run` with an empty HOME it passed on a clean checkout of 480be2e in
-16 min 36 s (fifteen threads, two jobs of seven, at low priority beside
-the sign-off and release runs on r18's build); on a clean checkout of
-596950c it had passed in 11 min 38 s.
+`.ci/run` with an empty HOME it passed on a clean checkout of 17d88cd in
+31 min 11 s, on six of the fifteen cores (two jobs of three threads) at
+low priority beside the r20 build; on a clean checkout of 480be2e, with
+fifteen threads beside the r18 runs, it had passed in 16 min 36 s.
 
 Release targets: `make release` runs the sign-off command with
 `--release` on the build of `make signoff` (every check plus the eight

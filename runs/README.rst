@@ -36,7 +36,7 @@ r18    0ac6c4d   release            +10.8     0          +2.6      0            
 r19f   4df772b*  detailed place     +10.6     0          -30.1     not routed   n/a    11,987 um2, 55%
 r19    75f33f8   clock tree         -6.7      -38        +4.9      not routed   n/a    12,267 um2, 56%
 t20    e216423*  global route       -16.1     n/a        +6.1      0            n/a    n/a
-r20    7f7a150   detailed route     n/a       n/a        n/a       0            n/a    n/a
+r20    7f7a150   sign-off           +9.8      0          +2.1      0            0      12,541 um2, 57%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is

@@ -19,7 +19,10 @@ are the following.
   given ``scan_en`` an HB3xp67 input buffer that the scan enable tree did
   not expect (fixed in fda6a5a), and then reached global routing.
 - r20: ``make signoff NUM_CORES=12`` from a clean clone of 7f7a150 into an
-  empty build folder, started at 19:16 (section 3).
+  empty build folder, 19:16 to 22:58 for the flow and the sign-off command
+  (detailed routing 15,759 -> 1,797 -> 1,268 -> ... -> 13 -> 13 -> 0
+  violations in 1 h 44 min on twelve threads, beside a CI run), then the
+  project's own checks (section 3).
 - CI: ``.ci/run`` on a clean clone of 1f8f3f5 (empty HOME, six cores at
   low priority beside r20) failed in 33 min on the early sign-off's
   constrained check alone (``fail port_hold: 2 ports are timed against a
@@ -105,3 +108,65 @@ had no overflow (23.78% usage).
 
 r20 repeats t20 through global routing figure for figure (the same placed
 slack of +48.33 ps, the same clock balance and global-route slack).
+
+The verdict of r20::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk_core: 0.060027 ns (at most 0.05),
+            u_load.g_skid_data[0].head_half_q[5]$_DFF_P_/CLK at 0.4103, mean
+            0.3503; 64 of 1265 port registers over
+    FAIL  constrained  18 of 19 items passed
+            fail port_hold: 2 ports are timed against a clock for setup, with
+            hold cut (give an asynchronous one a set_max_delay): rst_cfg_n,
+            rst_core_n
+    FAIL  record       19 of 23 items passed
+            fail cell_area_um2: 6842.9, recorded as 6687.9 (within 134)
+            fail excepted_endpoints: 692, recorded as 8 (within 0.02)
+            fail exceptions: 8, recorded as 7 (within 0.02)
+            fail timed_endpoints: 41392, recorded as 40414 (within 808)
+    SIGNOFF FAIL vqe (not signed off): 26 passed; failed: clocks,
+    constrained, record; not applicable: frozen, antenna, rebuilt, levels,
+    faults
+
+The constrained failure is the shift-mode hold cut of 7f7a150 (mended in
+863f4b8, section 1); the 692 excepted end points are the registers behind
+the reset inputs that it cut. The record failure follows from the new RTL.
+The port skew is a miss of this layout: the load skid registers, which
+the ``ld_*`` ports reach, are clocked 60 ps after the mean of the port
+registers at SS. The flow's port-register balance (``clock_balance.tcl``)
+delays groups that are early and has no means to pull a late group in. It
+is listed in ``signoff/pending``; no repair was tried in this release.
+
+Figures of r20 against release 1.1 (r18), from the sign-off reports:
+
+==================================  ==============  ==============
+Figure                              r18             r20
+==================================  ==============  ==============
+Synthesized cells                   39,180          39,902
+Cell area                           6,687.8 um2     6,842.9 um2
+Wire length                         366,618 um      361,110 um
+Setup, func, SS / TT / FF           +10.75 / +138.8 +9.8 / +140.2
+                                    / +194.3 ps     / +212.4 ps
+Hold, SS / TT / FF                  +4.9 / +6.7 /   +12.5 / +9.6 /
+                                    +2.6 ps         +2.1 ps
+Shift setup, SS                     +555.3 ps       +4,075 ps
+Port skew, clk_core, SS             27.3 ps         60.0 ps
+Clock pin slew, TT                  23.4 ps         23.9 ps
+Worst slew, SS                      0.2896 ns       0.2919 ns
+IR drop                             1.68%           1.68%
+Workload power                      83.63 mW        83.77 mW
+Control mutants                     19 of 20 (97)   19 of 20 (93)
+==================================  ==============  ==============
+
+The ECO moved setup at SS from +3.4 ps to +10.0 ps on the flow's own
+extraction with 45 threshold-voltage swaps; hold was +2.0 ps before and
+after. Setup at SS in sign-off is +9.8 ps, 0.9 ps under release 1.0's
+margin of +10.7 ps, on ``ring_in_data[88]`` to the enable of
+``u_ring.g_first[5]``'s clock gate, the path that bounded r17 and r18 as
+well. Shift setup now ends on the reset inputs, which the shift mode times
+from their ports.
+
+Own checks of r20 in ``make signoff``, in order: the reset X check passed
+(78 samples), the latency check passed; the scan shift and capture check
+and the later checks were still running when this record was written, and
+their results are not part of it.

@@ -62,13 +62,59 @@ handshakes on each side (specification, section 2.5).
 
 ### Status of release 1.2
 
-Run r20 was in detailed routing when this was written, so no figure of
-the 1.2 layout is given here yet, and release 1.2 is not signed off. The
-trial t20 of the same RTL and placement (the flow of the scan work from a
-working tree) reached global routing with no overflow, 23.78% routing
-usage, setup -16.1 ps and hold +6.1 ps at the flow's global-route
-estimate (r20 record, section 1). The targets of releases 1.1 and 1.0 below
-were met by their own layouts and are not yet measured on this RTL.
+Release 1.2 is not signed off. Run r20 (`make signoff NUM_CORES=12` from a
+clean clone of 7f7a150 into an empty build folder, 19:16 to 22:58 for the
+flow and the sign-off command) reached GDS and ended `SIGNOFF FAIL vqe: 26
+passed; failed: clocks, constrained, record`:
+
+- clocks: the `clk_core` port skew at SS is 60.0 ps against 50 ps, on the
+  load skid registers (`u_load.g_skid_data[0].head_half_q[5]` at 410.3 ps
+  against a mean of 350.3 ps; 64 of 1,265 port registers over; TT 43.6 and
+  FF 34.0 ps pass). The flow's port-register balance delays early groups
+  and pulls in no late one. It stands in `signoff/pending`; no repair was
+  tried.
+- constrained: 7f7a150 cut hold from both reset inputs in shift mode,
+  which the sign-off refuses for a port timed for setup. 863f4b8 times
+  their hold again, cut only to each synchronizer's first stage, and the
+  early run on the CI placement then passed the check (19 of 19). The
+  shift branch of the constraints is read by no flow stage, so r20's layout
+  is the one the current tree builds; `make views` of r20 wrote the
+  hand-off shift constraints from 7f7a150.
+- record: `runs/signoff.csv` held release 1.1's figures; the cell area
+  (6,842.9 um2), the timed and excepted end points and the exception count
+  moved (r20 record, section 3).
+
+Figures of r20 from the sign-off report (SS, TT and FF with extracted
+parasitics and 5% OCV):
+
+| Item | Target | r20 | Status |
+|---|---|---|---|
+| Setup, func, SS | >= 0, and not below +10.7 ps | +9.8 ps (TT +140.2, FF +212.4), ring input to a ring clock gate | met; margin missed by 0.9 ps |
+| Hold, SS / TT / FF, both modes | >= 0 | +12.5 / +9.6 / +2.1 ps | met |
+| Shift setup, SS | >= 0 | +4,075 ps (reset input to a counter) | met |
+| Port skew, clk_core, SS | <= 50 ps, and <= 40 ps as margin | 60.0 ps | missed (pending) |
+| Clock pin slew, TT | <= 60 ps, and <= 54 ps as margin | 23.9 ps | met |
+| Worst slew, SS / TT / FF | <= 0.32 ns, and <= 0.288 ns as margin | 0.2919 / 0.2398 / 0.2286 ns | limit met, SS margin missed (pending) |
+| Sustained throughput, random indices | >= 75% | 81.5% (bench) | met |
+| Index latency | <= 5 cycles | 5 cycles (latency check) | met |
+| Ring latency | exactly 2 cycles | 2 cycles (bench, latency check) | met |
+| Die area | locked outline | 22,515.5 um2 | met |
+| IR drop | <= 2% | 1.68% (10.6 mV) | met |
+| Power, workload | estimate | 83.77 mW | measured |
+| DRC, LVS, routing | clean | 0 markers (258 rules), LVS passed, 0 violations, 0 opens of 46,086 nets | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.86% / 99.28%; 100% and 95% | met |
+| Cells | about 50,000 | 39,902 synthesized; 37,696 in the size check (buffers and ties aside) | met |
+
+The delay-buffer chain at the root of the free registers (6, as in r18)
+and the SS slew margin stay open from release 1.1 (`signoff/pending`).
+The project's own checks of r20 (scan shift and capture, reset X, latency,
+scan enable report, hold cells, hold margins, clock report, power ratios,
+SLVT share, views check) ran after the sign-off command inside `make
+signoff`; those that had ended when this was written are given in the r20
+record, section 3. `make release` was not run on r20. The integration
+datasheet keeps r18's figures.
+
+![Routed layout of r20, the release 1.2 build](runs/r20_routed.png)
 
 ## Release 1.1
 

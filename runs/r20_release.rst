@@ -166,7 +166,19 @@ margin of +10.7 ps, on ``ring_in_data[88]`` to the enable of
 well. Shift setup now ends on the reset inputs, which the shift mode times
 from their ports.
 
-Own checks of r20 in ``make signoff``, in order: the reset X check passed
-(78 samples), the latency check passed; the scan shift and capture check
-and the later checks were still running when this record was written, and
-their results are not part of it.
+``signoff run signoff/vqe.toml -D variant=base -j 6 --record --out
+build/signoff/record_base`` on r20's build from a clone of e211dcd (the
+constraints of 863f4b8) wrote ``runs/signoff.csv`` and ended ``SIGNOFF
+FAIL vqe (not signed off): 27 passed; failed: clocks; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, with constrained 19 of
+19 (9 exceptions, 10 excepted end points) and shift hold +12.5 / +9.6 /
++2.1 ps at SS / TT / FF, the reset inputs' paths included.
+
+Own checks of r20 in ``make signoff``, in order: reset X passed (78
+samples); latency passed; scan shift passed (``PASS scan_shift: 8 chains
+shift with their traced length and polarity``) with the capture cycle
+(``PASS scan_capture: closed gates held their registers and free registers
+loaded D``); hold cells passed (``hold_cells: PASS scan 152 <= 1000, total
+2563 <= 3000, mixed scan 0 <= 0``). Hold margins, the clock report, power
+ratios, SLVT share and the views check were still running when this
+record was written, and their results are not part of it.

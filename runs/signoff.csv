@@ -7,16 +7,16 @@ vqe,bench_partial_start_ns,1059
 vqe,bench_sustained_pct,81.5
 vqe,bench_workload_end_ns,6123
 vqe,bench_workload_start_ns,1065
-vqe,cell_area_um2,6687.85
+vqe,cell_area_um2,6842.93
 vqe,core_area_um2,21858.9
 vqe,die_area_um2,22515.5
-vqe,excepted_endpoints,8
-vqe,exceptions,7
-vqe,hold_slack_ns,0.002643
+vqe,excepted_endpoints,10
+vqe,exceptions,9
+vqe,hold_slack_ns,0.002101
 vqe,max_delays_ns,3
 vqe,period_ns,1
-vqe,power_mw,83.6318
-vqe,setup_slack_ns,0.010751
-vqe,synth_cells,39180
-vqe,timed_endpoints,40414
-vqe,wire_length_um,366618
+vqe,power_mw,83.7694
+vqe,setup_slack_ns,0.009828
+vqe,synth_cells,39902
+vqe,timed_endpoints,41392
+vqe,wire_length_um,361110

@@ -84,6 +84,13 @@ passed; failed: clocks, constrained, record`:
   (6,842.9 um2), the timed and excepted end points and the exception count
   moved (r20 record, section 3).
 
+`signoff run --record` then ran on r20's build from a clone of e211dcd,
+with the constraints of 863f4b8: `SIGNOFF FAIL vqe: 27 passed; failed:
+clocks; not applicable: ... record`, with constrained 19 of 19 and hold in
+shift mode, reset inputs included, at least +2.1 ps. It wrote
+`runs/signoff.csv` (r20's figures). With the port skew row in
+`signoff/pending`, the port skew is the only miss left on this layout.
+
 Figures of r20 from the sign-off report (SS, TT and FF with extracted
 parasitics and 5% OCV):
 
@@ -107,11 +114,13 @@ parasitics and 5% OCV):
 
 The delay-buffer chain at the root of the free registers (6, as in r18)
 and the SS slew margin stay open from release 1.1 (`signoff/pending`).
-The project's own checks of r20 (scan shift and capture, reset X, latency,
-scan enable report, hold cells, hold margins, clock report, power ratios,
-SLVT share, views check) ran after the sign-off command inside `make
-signoff`; those that had ended when this was written are given in the r20
-record, section 3. `make release` was not run on r20. The integration
+The project's own checks of r20 ran after the sign-off command inside
+`make signoff`. Reset X, latency, the scan shift of all eight chains with
+the capture cycle on the routed netlist, and the hold cells (152 on scan
+links, 2,563 in all, no mixed chain; targets 1,000, 3,000 and 0) passed;
+the checks after them (hold margins, clock report, power ratios, SLVT
+share, views check) had not ended when this was written (r20 record,
+section 3). `make release` was not run on r20. The integration
 datasheet keeps r18's figures.
 
 ![Routed layout of r20, the release 1.2 build](runs/r20_routed.png)

@@ -179,6 +179,19 @@ samples); latency passed; scan shift passed (``PASS scan_shift: 8 chains
 shift with their traced length and polarity``) with the capture cycle
 (``PASS scan_capture: closed gates held their registers and free registers
 loaded D``); hold cells passed (``hold_cells: PASS scan 152 <= 1000, total
-2563 <= 3000, mixed scan 0 <= 0``). Hold margins, the clock report, power
-ratios, SLVT share and the views check were still running when this
+2563 <= 3000, mixed scan 0 <= 0``). The scan enable report passed (7,662 scan-flop SE pins, farthest 521.8 ps
+at SS; shift-mode setup +4,301 ps and hold +71.3 ps on those paths); it
+ran from 7f7a150, before the report also counted the clock gates' SE pins.
+The clock report passed: ``clk_cfg`` - ``clk_core`` at the register file
+-13.5 ps at SS and -3.0 ps at FF (limit 30 ps).
+
+The hold-margin measurement (``scripts/hold_margin.py``) gave the largest
+drop of end-point hold slack from the global-route estimate to the routed
+design as 27 ps on register pins, 20 ps on scan links and 9 ps on SRAM
+pins, against the flow's margins of 13 ps and 6 ps. Two scan links were
+below zero after routing and before the ECO; the ECO and sign-off left
+every hold end point at +2.1 ps or more. The margins of release 1.1 were
+derived from one trial and are too small for this layout.
+
+Power ratios, SLVT share and the views check were still running when this
 record was written, and their results are not part of it.

@@ -118,9 +118,13 @@ The project's own checks of r20 ran after the sign-off command inside
 `make signoff`. Reset X, latency, the scan shift of all eight chains with
 the capture cycle on the routed netlist, and the hold cells (152 on scan
 links, 2,563 in all, no mixed chain; targets 1,000, 3,000 and 0) passed;
-the checks after them (hold margins, clock report, power ratios, SLVT
-share, views check) had not ended when this was written (r20 record,
-section 3). `make release` was not run on r20. The integration
+so did the scan enable report (521.8 ps to the farthest scan-flop SE pin at
+SS) and the clock report (`clk_cfg` - `clk_core` -13.5 ps at SS, -3.0 ps at
+FF, limit 30). The hold-margin measurement read drops of up to 27 ps on
+register pins and 20 ps on scan links from the global-route estimate to
+the routed design, above the flow's margins of 13 and 6 ps; sign-off hold
+still passed after the ECO. Power ratios, SLVT share and the views check
+had not ended when this was written (r20 record, section 3). `make release` was not run on r20. The integration
 datasheet keeps r18's figures.
 
 ![Routed layout of r20, the release 1.2 build](runs/r20_routed.png)

@@ -20,6 +20,7 @@ are the following.
   not expect (fixed in fda6a5a), and then reached global routing.
 - r20: ``make signoff NUM_CORES=12`` from a clean clone of 7f7a150 into an
   empty build folder, 19:16 to 22:58 for the flow and the sign-off command
+  and to 23:37 for the own checks
   (detailed routing 15,759 -> 1,797 -> 1,268 -> ... -> 13 -> 13 -> 0
   violations in 1 h 44 min on twelve threads, beside a CI run), then the
   project's own checks (section 3).
@@ -193,5 +194,9 @@ below zero after routing and before the ECO; the ECO and sign-off left
 every hold end point at +2.1 ps or more. The margins of release 1.1 were
 derived from one trial and are too small for this layout.
 
-Power ratios, SLVT share and the views check were still running when this
-record was written, and their results are not part of it.
+Power ratios passed (cell power at SS: workload 21.208 mW, idle 2.906 mW
+or 13.7%, partial 5.074 mW or 23.9%; targets 15% and 40%); the SLVT share
+passed (8.44%, limit 28%); the views check passed at SS, FF and in the
+GDS, and the shifted ring pin failed as it must. ``make signoff`` ended at
+23:37 (4 h 21 min in all) with exit status 2, from the sign-off command's
+verdict alone: every own check passed.

@@ -64,7 +64,7 @@ handshakes on each side (specification, section 2.5).
 
 Release 1.2 is not signed off. Run r20 (`make signoff NUM_CORES=12` from a
 clean clone of 7f7a150 into an empty build folder, 19:16 to 22:58 for the
-flow and the sign-off command) reached GDS and ended `SIGNOFF FAIL vqe: 26
+flow and the sign-off command, 23:37 with the own checks) reached GDS and ended `SIGNOFF FAIL vqe: 26
 passed; failed: clocks, constrained, record`:
 
 - clocks: the `clk_core` port skew at SS is 60.0 ps against 50 ps, on the
@@ -123,8 +123,11 @@ SS) and the clock report (`clk_cfg` - `clk_core` -13.5 ps at SS, -3.0 ps at
 FF, limit 30). The hold-margin measurement read drops of up to 27 ps on
 register pins and 20 ps on scan links from the global-route estimate to
 the routed design, above the flow's margins of 13 and 6 ps; sign-off hold
-still passed after the ECO. Power ratios, SLVT share and the views check
-had not ended when this was written (r20 record, section 3). `make release` was not run on r20. The integration
+still passed after the ECO. Power ratios passed (idle 13.7%, partial
+23.9% of the workload's 21.208 mW of cell power), the SLVT share passed
+(8.44%), and the views check passed at SS, FF and in the GDS. Every own
+check of r20 passed; `make signoff` ended at 23:37 (4 h 21 min) with exit
+status 2 from the sign-off command's verdict. `make release` was not run on r20. The integration
 datasheet keeps r18's figures.
 
 ![Routed layout of r20, the release 1.2 build](runs/r20_routed.png)

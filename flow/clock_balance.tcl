@@ -111,6 +111,92 @@ proc vqe_port_register_groups {pins} {
 
 set port_pins  [vqe_port_register_pins]
 set port_limit $::env(VQE_PORT_SKEW_PS)
+# A group that ends late is lifted one stage up the tree: its pin moves
+# from the buffer that drives it onto that buffer's input net. A clock gate
+# that hangs on a buffer which vqe_place_leaf_buffers puts beside the sinks
+# of a tree node ends a stage (about 25 ps) late, and 64 load skid registers
+# behind one such gate are port registers. The move is kept only if it
+# brings the group's latest register closer to the mean and its earliest
+# one stays within the limit; a buffer left without loads is removed. Late
+# groups go first, so that the early ones are delayed against the final
+# mean.
+proc vqe_lift_group {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set buffer [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $buffer ref_name]]} {
+    return ""
+  }
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set above [get_nets -of_objects $input]
+  if {[llength $input] != 1 || [llength $above] != 1} {
+    return ""
+  }
+  disconnect_pin [get_full_name $net] $pin
+  connect_pin [get_full_name $above] $pin
+  return [list $net $above $buffer]
+}
+
+proc vqe_lower_group {pin moved} {
+  lassign $moved net above buffer
+  disconnect_pin [get_full_name $above] $pin
+  connect_pin [get_full_name $net] $pin
+}
+
+set lifted 0
+set passed {}
+while {$lifted < 20} {
+  lassign [vqe_port_register_groups $port_pins] groups mean
+  set latest ""
+  dict for {name times} $groups {
+    lassign $times early late
+    if {$name ni $passed && ($latest eq "" || $late > $latest_time)} {
+      set latest $name
+      set latest_time $late
+    }
+  }
+  if {$latest eq "" || $latest_time <= $mean + $port_limit} {
+    break
+  }
+  set pin $::vqe_group_pins($latest)
+  set moved [vqe_lift_group $pin]
+  if {$moved eq ""} {
+    puts "clock_balance.tcl: group at $latest has no buffer to lift it past, passed over"
+    lappend passed $latest
+    continue
+  }
+  estimate_parasitics -placement
+  lassign [vqe_port_register_groups $port_pins] new_groups new_mean
+  lassign [dict get $new_groups $latest] new_early new_late
+  if {abs($new_late - $new_mean) >= $latest_time - $mean || $new_early < $new_mean - $port_limit} {
+    vqe_lower_group $pin $moved
+    estimate_parasitics -placement
+    puts [format "clock_balance.tcl: group at %s, %+.1f ps from the mean, lift would give %+.1f to %+.1f ps, passed over" \
+            $latest [expr {$latest_time - $mean}] [expr {$new_early - $new_mean}] [expr {$new_late - $new_mean}]]
+    lappend passed $latest
+    continue
+  }
+  set buffer [lindex $moved 2]
+  set name [get_full_name $buffer]
+  puts [format "clock_balance.tcl: group at %s lifted past %s, %+.1f ps from the mean, now %+.1f to %+.1f ps" \
+          $latest $name [expr {$latest_time - $mean}] [expr {$new_early - $new_mean}] [expr {$new_late - $new_mean}]]
+  set below [lindex $moved 0]
+  if {![llength [get_pins -quiet -of_objects $below -filter "direction == input"]]} {
+    disconnect_pin [get_full_name $below] [get_pins -of_objects $buffer -filter "direction == output"]
+    disconnect_pin [get_full_name [lindex $moved 1]] [get_pins -of_objects $buffer -filter "direction == input"]
+    delete_instance $buffer
+    delete_net $below
+    estimate_parasitics -placement
+    puts "clock_balance.tcl: $name left without loads, removed"
+  }
+  incr lifted
+}
+
+puts [format "clock_balance.tcl: %d groups of port registers lifted" $lifted]
+
 set delayed    0
 set passed     {}
 while {$delayed < 40} {

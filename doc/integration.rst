@@ -16,12 +16,11 @@ connect, clock, reset, time, test and supply the block from those views.
 Function, registers and stream protocols are those of the Armavir-VQE
 interface datasheet.
 
-Every figure comes from run r18, the build of release 1.1: ``make
-signoff`` from a clean checkout of commit 0ac6c4d into an empty build
-folder, followed by ``make release`` on the same build. The layout, pin,
-clock and scan figures are printed by ``scripts/integration_figures.tcl``
-on r18's routed database and the parasitics of its views, one corner a
-session, as follows.
+The figures come from run r21, the build of release 1.2: ``make signoff
+NUM_CORES=12`` from a clean clone of commit bfd93e3 into an empty build
+folder. The layout, pin, clock and scan figures are printed by
+``scripts/integration_figures.tcl`` on r21's routed database and the
+parasitics of its views, one corner a session, as follows.
 
 ::
 
@@ -29,14 +28,13 @@ session, as follows.
     INTEGRATION_CORNER=SS INTEGRATION_SPEF=<build>/views/vqe_SS.spef \
       openroad -no_splash -no_init -threads 2 -exit scripts/integration_figures.tcl
 
-The timing, power and IR drop figures are those of r18's sign-off report.
-The RTL of release 1.2 adds registers and clock gates, so its layout (run
-r20) differs from r18's. Its figures are given in the r20 run record, and
-this datasheet keeps r18's, apart from the scan enable tree of section 7,
-which is that of run r19's clock tree (RTL of commit 3780f12).
-Release 1.1 changed the flow only: the outline, the supply grid and the
-pin placement are the same inputs as in release 1.0 (run r15), and r18's
-figures for them equal r15's.
+The timing, power and IR drop figures are those of r21's sign-off report.
+The RTL of release 1.2 adds registers and clock gates, so the clock, scan,
+timing and power figures differ from those of release 1.1 (run r18). The
+outline, the supply grid and the pin placement are the same inputs as in
+release 1.0 (run r15), and r21's figures for them equal r18's and r15's.
+The link counts of the scan chains in section 7 are still r18's, because
+no report of r21 gives them.
 
 The views are read as chip integration reads them by the views check
 (``make views-check``), which ``make signoff`` runs among the project's own
@@ -45,17 +43,17 @@ one to the ``ring_in`` pins of the other, and times the pair from the
 Liberty models at SS and FF, with every port at its budget of section 6.1
 and the clock window of section 4.1. It also compares the outline and every
 pin shape and label of the GDS with the LEF, and it must fail on a copy of
-the LEF with one ring pin moved by a track. On r18's views it passed, with
+the LEF with one ring pin moved by a track. On r21's views it passed, with
 the results given in the following table.
 
 ========================================  ===============  ===============
-Views check (r18)                         SS               FF
+Views check (r21)                         SS               FF
 ========================================  ===============  ===============
 Ring bits meeting at the shared edge      272 of 272       272 of 272
-Ring link between the tiles, setup        +301.9 ps        +586.8 ps
-Ring link between the tiles, hold         +394.1 ps        +198.3 ps
-Worst port setup (interface)              +58.8 ps (ring)  +196.5 ps (ring)
-Worst port hold (interface)               +85.4 ps (scan)  +36.3 ps (scan)
+Ring link between the tiles, setup        +304.8 ps        +588.7 ps
+Ring link between the tiles, hold         +425.5 ps        +208.0 ps
+Worst port setup (interface)              +62.8 ps (ring)  +198.6 ps (ring)
+Worst port hold (interface)               +88.8 ps (scan)  +29.3 ps (scan)
 ========================================  ===============  ===============
 
 Every one of the 947 pin shapes of the LEF has its shape and label in the
@@ -69,7 +67,7 @@ the SS session and the GDS comparison, naming that pin.
 -----------
 
 The die is 183.276 by 122.850 um and the core 181.116 by 120.690 um, with a
-margin of 1.080 um on every side (r18). The block is built on the kit's rows
+margin of 1.080 um on every side (r21). The block is built on the kit's rows
 of 0.270 um and sites of 0.054 um, and the core holds 447 rows of 3,354
 sites. The die is exactly 3,394 sites by 455 rows, so abutted tiles keep the
 site and row grid of the top.
@@ -78,7 +76,7 @@ site and row grid of the top.
 ---------------
 
 The supply pins are vertical straps on M9, the top layer of the block's
-grid, as given in the following table (r18). Distances are from the die
+grid, as given in the following table (r21). Distances are from the die
 edges.
 
 ====  =====  ======  ========  ========  ===================  ===========  ===========
@@ -102,18 +100,18 @@ rather than one 21.6 um grid across the row.
 
 Signals are routed on M2 to M7, clocks on M4 and above, and M8 and M9 carry
 only the supply grid. The routed signal wire and the supply shapes on each
-layer are given in the following table (r18).
+layer are given in the following table (r21).
 
 =====  ================  =============
 Layer  Signal wire (um)  Supply shapes
 =====  ================  =============
 M1     0                 1,130
-M2     77,660.3          1,130
-M3     105,177.2         9,888
-M4     89,788.1          0
-M5     27,560.7          260
-M6     63,731.6          46
-M7     2,699.9           34
+M2     77,717.2          1,130
+M3     104,251.6         9,888
+M4     86,087.4          0
+M5     25,257.0          260
+M6     66,462.2          46
+M7     1,557.4           34
 M8     0                 12
 M9     0                 18
 =====  ================  =============
@@ -131,7 +129,7 @@ wires run in the channels between rows of tiles, and the ring needs none
 ---------
 
 The nearest cells, macros and supply shapes to each die edge are given in
-the following table, in um (r18). Pin shapes reach 0.240 um into the die
+the following table, in um (r21). Pin shapes reach 0.240 um into the die
 from the edge.
 
 =============  =======  =======  =======  =======
@@ -149,7 +147,7 @@ Supply shape   1.080    1.057    1.080    1.057
 ----------------
 
 The signal pins are placed by interface as given in the following table
-(r18). Positions are pin centres along the edge, counted from the west end
+(r21). Positions are pin centres along the edge, counted from the west end
 of the north and south edges and from the south end of the west and east
 edges.
 
@@ -187,7 +185,7 @@ and 0.032 um wide on M6 and M7.
 
 Bit i of ``ring_in_data`` and ``ring_in_side`` on the west edge sits at the
 same height and on the same layer as bit i of ``ring_out_data`` and
-``ring_out_side`` on the east edge. Over the 272 bits of r18 the worst
+``ring_out_side`` on the east edge. Over the 272 bits of r21 the worst
 difference in height is 0.000 um, and no bit changes layer. In a row of
 tiles the ``ring_out`` pin of a tile therefore meets the ``ring_in`` pin of
 its east neighbour at the common edge, and the two 0.240 um shapes form one
@@ -234,8 +232,8 @@ the window does not enter them.
 The Liberty models assume an ideal edge at both clock pins (section 6.2),
 which lies outside this range by the delay of a BUFx8 into the clock pin.
 
-The clock pins load the top's leaves with 10.72 fF on ``clk_core`` and
-0.78 fF on ``clk_cfg`` at SS, and 11.18 and 0.85 fF at FF (r18 models). The
+The clock pins load the top's leaves with 19.03 fF on ``clk_core`` and
+0.72 fF on ``clk_cfg`` at SS, and 19.72 and 0.79 fF at FF (r21 models). The
 same leaf cell therefore reaches the two pins with different delays, which
 counts against the window.
 
@@ -243,7 +241,7 @@ counts against the window.
 -------------------
 
 The insertion delay from each clock pin to the registers and to the SRAM
-clock pins is given in the following table, in ps (r18). The register file
+clock pins is given in the following table, in ps (r21). The register file
 rows are the ``u_csr`` registers of each clock. The delay of a pin is
 midway between its early and its late arrival, which carry the 5% OCV
 derates, the BUFx8 edge at the clock pin on the early side and the BUFx2
@@ -252,32 +250,32 @@ edge on the late side.
 ==========  =============  ======  =====  =====  =====  =====
 Clock       Sinks          Corner  Count  Min    Mean   Max
 ==========  =============  ======  =====  =====  =====  =====
-clk_core    Registers      SS      7,452  240.5  337.1  394.9
-clk_core    Registers      FF      7,452  137.6  194.3  227.3
-clk_core    Register file  SS      192    326.8  329.6  332.0
-clk_core    Register file  FF      192    190.5  192.5  194.5
-clk_core    SRAMs          SS      10     360.4  383.6  396.3
-clk_core    SRAMs          FF      10     203.5  221.7  232.0
-clk_cfg     Registers      SS      64     345.6  349.9  353.6
-clk_cfg     Registers      FF      64     202.4  203.6  204.5
-clk_cfg     Register file  SS      62     345.6  350.1  353.6
-clk_cfg     Register file  FF      62     202.4  203.6  204.5
+clk_core    Registers      SS      7,602  245.9  351.0  406.6
+clk_core    Registers      FF      7,602  135.4  198.2  229.4
+clk_core    Register file  SS      192    245.9  340.1  388.2
+clk_core    Register file  FF      192    135.6  192.8  220.3
+clk_core    SRAMs          SS      10     389.5  398.2  412.5
+clk_core    SRAMs          FF      10     220.5  225.9  237.1
+clk_cfg     Registers      SS      64     319.7  324.3  328.5
+clk_cfg     Registers      FF      64     187.5  188.7  189.7
+clk_cfg     Register file  SS      62     319.7  324.4  328.5
+clk_cfg     Register file  FF      62     187.5  188.7  189.7
 ==========  =============  ======  =====  =====  =====  =====
 
 The mean at the registers is the latency that the top's tree must allow for,
 and every port budget counts from it (section 6.1). The ``clk_core`` tree
-has 1,246 buffers, 189 clock gates, no dummy loads and 11 levels; its leaf
+has 1,297 buffers, 201 clock gates, no dummy loads and 11 levels; its leaf
 clusters are driven by BUFx8, and its free registers sit behind a chain of
 six BUFx12 that the tree builder's latency balancing adds at their root.
-The ``clk_cfg`` tree has 24 buffers, one clock gate and 14 levels, and
-starts with a chain of nine BUFx4 cells that matches it to ``clk_core`` at
-the register file. There the mean of ``clk_cfg`` lies 20.5 ps after that of
-``clk_core`` at SS and 11.1 ps after it at FF, against the block's own
-limit of 30 ps (clock report on r18's final database and SPEF).
+The ``clk_cfg`` tree has 23 buffers, one clock gate and 13 levels, and
+starts with a chain of eight BUFx4 cells that matches it to ``clk_core`` at
+the register file. There the mean of ``clk_cfg`` lies 15.7 ps before that
+of ``clk_core`` at SS and 4.2 ps before it at FF, against the block's own
+limit of 30 ps (clock report on r21's final database and SPEF).
 
-Sign-off of r18 drives the clock pins with the same two edges. Its mean
+Sign-off of r21 drives the clock pins with the same two edges. Its mean
 arrivals at the registers, from which the hand-off SDC counts the port
-budgets, are 344.2 ps on ``clk_core`` and 349.9 ps on ``clk_cfg`` at SS.
+budgets, are 351.0 ps on ``clk_core`` and 324.3 ps on ``clk_cfg`` at SS.
 
 4.3 Clock gating in idle
 ------------------------
@@ -369,8 +367,8 @@ Ports                         Clock     Input and output delay (ps)
 ============================  ========  ==================================
 
 The hand-off SDC gives the mean arrival through the clock pin of a
-reference register (``g_lane[0].u_lane.tree_carry_q[5]`` for
-``clk_core`` and ``u_csr.cfg_rdata[5]`` for ``clk_cfg`` in r18's SS
+reference register (``u_index.g_lane[0].g_entry[5].entry_q[7]`` for
+``clk_core`` and ``u_csr.cfg_rdata[19]`` for ``clk_cfg`` in r21's SS
 constraints).
 
 In shift mode ``clk_core`` runs at 10 ns, the sign-off configuration holds
@@ -389,7 +387,7 @@ their corner, as sign-off's shift mode does.
 
 The models ``vqe_SS.lib`` (0.63 V, 100 C) and ``vqe_FF.lib`` (0.77 V, 0 C)
 describe the functional mode at the block's pins. Their arcs by port kind
-are given in the following table (r15).
+are given in the following table (r21).
 
 =======================================  =====================================
 Ports                                    Arcs
@@ -398,7 +396,10 @@ Ports                                    Arcs
 Data inputs, ``scan_in``                 Setup and hold to the rising edge of
                                          their clock, one value each
 Data outputs                             Clock to output, a table over 0.36
-                                         to 23.04 fF of load
+                                         to 23.04 fF of load, or over 1.44 to
+                                         92.16 fF on ``idx_tready``,
+                                         ``ld_tready``, ``res_tlast`` and
+                                         ``res_tdata[33:0]``
 ``scan_out``                             Clock to output, a table over 1.44
                                          to 92.16 fF of load
 ``rst_core_n``, ``rst_cfg_n``            Setup to the rising edge of their
@@ -422,7 +423,7 @@ estimate.
 7. Scan
 =======
 
-The block is full scan on eight chains, given in the following table (r18).
+The block is full scan on eight chains, given in the following table (r21).
 The chains of ``clk_core`` cover strips of the die from west to east, and
 the ``clk_cfg`` registers of the register file form the eighth chain.
 Inside its strip a chain runs through whole clock-gate groups, and after
@@ -434,17 +435,17 @@ The scan pins are on M7 on the south edge, at the positions given.
 Chain  Length  Clock     Polarity    ``scan_in``  ``scan_out``
                                      x (um)       x (um)
 =====  ======  ========  ==========  ===========  ============
-0      1,064   clk_core  direct      13.072       13.200
-1      1,065   clk_core  inverting   39.184       39.312
-2      1,064   clk_core  direct      65.424       65.552
-3      1,064   clk_core  direct      91.536       91.664
-4      1,064   clk_core  direct      117.776      117.904
-5      1,065   clk_core  inverting   143.376      144.912
-6      1,064   clk_core  direct      170.128      170.256
+0      1,086   clk_core  direct      13.072       13.200
+1      1,085   clk_core  inverting   39.184       39.312
+2      1,086   clk_core  direct      65.424       65.552
+3      1,086   clk_core  direct      91.536       91.664
+4      1,086   clk_core  direct      117.776      117.904
+5      1,085   clk_core  inverting   143.376      144.912
+6      1,086   clk_core  direct      170.128      170.256
 7      62      clk_cfg   direct      107.152      107.280
 =====  ======  ========  ==========  ===========  ============
 
-The chains hold 7,512 of the 7,516 registers. The four registers of the two
+The chains hold 7,662 of the 7,666 registers. The four registers of the two
 reset synchronizers are not on a chain. Every hop runs from QN to SI, so a
 chain of odd length delivers its data inverted at ``scan_out``.
 
@@ -460,17 +461,19 @@ before capture or the first after it. ``clk_core`` shifts at 100 MHz and ``clk_c
 and the capture edge is one on which both clocks rise. In function
 ``test_mode`` and ``scan_en`` are held at 0.
 
-``scan_en`` reaches 7,702 SE pins, those of the 7,512 scan registers and of
-the 190 clock gates, through a balanced tree of its own: the port buffer
+``scan_en`` reaches 7,864 SE pins, those of the 7,662 scan registers and of
+the 202 clock gates, through a tree of its own: the port buffer
 (BUFx4), two BUFx12, eight BUFx8, 64 BUFx4 and 512 BUFx2 at the centres of
-the groups that halving the pins' box gives, so every SE pin is five
-buffers from the port and no buffer drives more than 16 pins. Its delay
-from the port to the farthest pin, the SE pin of the clock gate
-``g_lane[0].u_lane.u_tree_carry_gate``, is 503.5 ps at SS as the late
-arrival with the OCV derate, 5.0% of the 10 ns shift period. That figure is
-measured on run r19's clock tree database with parasitics estimated from
-placement. The shift mode reads 4,184 ps of setup and 113.6 ps of hold
-slack on the scan enable paths there.
+the groups that halving the pins' box gives, so an SE pin on that tree is
+five buffers from the port. Below one of the BUFx2, two BUFx3_ASAP7_75t_L in
+series put further SE pins six and seven buffers from the port. No buffer
+drives more than 16 pins. The delay from the port to the farthest pin, the
+SE pin of the register ``u_load.ev_load_done``, is 524.3 ps at SS as the
+late arrival with the OCV derate, 5.2% of the 10 ns shift period, and the
+farthest clock gate (``u_gather.g_lane[0].g_slot[1].u_gate.u_icg``) is
+reached in 483.1 ps. These figures are measured on r21's final database
+with extracted parasitics. The shift mode reads 4,191 ps of setup and
+75.5 ps of hold slack on the scan enable paths there.
 
 The shift mode of the sign-off and the hand-off shift constraints time
 ``scan_en`` and both reset inputs from their ports with the scan port budget
@@ -489,32 +492,32 @@ corner's SPEF and checks that every register clock pin has a clock arrival.
 8. Power
 ========
 
-Power is measured at SS in the functional mode, on r18's final netlist with
+Power is measured at SS in the functional mode, on r21's final netlist with
 extracted parasitics and the activity of the testbench's runs. The cases
-are given in the following table (r18). The standard-cell share is what the
+are given in the following table (r21). The standard-cell share is what the
 Armavir-VQE specification, section 12, limits.
 
 ========  ==========  ==========  ==============  ======================
 Case      Total (mW)  SRAM (mW)   Standard cells  Cells against full
                                   (mW)            load (limit)
 ========  ==========  ==========  ==============  ======================
-Workload  83.63       62.57       21.06           100%
-Idle      64.92       62.19       2.73            13.0% (15%)
-Partial   67.20       62.25       4.96            23.5% (40%)
+Workload  83.77       62.56       21.21           100%
+Idle      65.10       62.19       2.91            13.7% (15%)
+Partial   67.32       62.24       5.07            23.9% (40%)
 ========  ==========  ==========  ==============  ======================
 
 The SRAM power is the sum of two parts. The fakerams' typical-only Liberty
-views give 28.57 mW in the workload, and the sign-off command adds the
+views give 28.56 mW in the workload, and the sign-off command adds the
 specification's 3 mW for each of the eight fakeram7_128x64 and 5 mW for
 each of the two fakeram_256x128 macros to their Liberty power, 34 mW in
-all. The added part is 40.7% of the workload total and 52.4% of the idle
-total, and the SRAMs together draw 74.8% of the workload total. Every
+all. The added part is 40.6% of the workload total and 52.2% of the idle
+total, and the SRAMs together draw 74.7% of the workload total. Every
 figure that includes SRAM power is therefore an estimate, and so is the
-workload of 256 tiles, 21.4 W. Leakage is 1.80 mW and clock power 4.64 mW
+workload of 256 tiles, 21.4 W. Leakage is 1.83 mW and clock power 4.67 mW
 in the workload (release 1.0: 1.86 and 5.45 mW). The activity comes from
 simulation without cell delays, so glitch power is left out.
 
-The static IR drop per rail is given in the following table (r18), against
+The static IR drop per rail is given in the following table (r21), against
 a limit of 2% of 0.63 V (12.6 mV). It is computed with ideal supplies at
 the nine M9 pin shapes of each net and the SRAM power above, so it is an
 estimate.
@@ -534,27 +537,32 @@ VSS   1.68% (10.6    ``u_codebook.g_bank[5].u_bank.u_ram`` at (118.731,
 The limits and the checks not made are listed below with their reasons.
 
 - The paths between the two clocks are timed under the window of section
-  4.1 in r18's sign-off and pass at every corner in both modes. The worst
-  margins of r18 are 10.75 ps of setup at SS, from ``ring_in_data[26]`` to
-  ``u_ring.g_first[1].stage_q[10]``, and 2.6 ps of hold at FF and 4.9 ps
-  at SS, both on scan links, whose hold margin release 1.1 derived from
-  measurement (6 ps in the flow). The ``clk_core`` port skew is 27.3 ps at
-  SS against 50.
+  4.1 in r21's sign-off and pass at every corner in both modes. The worst
+  margins of r21 are 10.20 ps of setup at SS, from ``ring_in_data[174]``
+  to ``u_ring.g_first[10].u_gate.u_icg/ENA``, and 1.23 ps of hold at FF,
+  on the scan link from ``u_ring.g_first[5].stage_q[1]`` to
+  ``u_ring.g_first[6].stage_q[4]``, whose hold margin release 1.1 derived
+  from measurement (6 ps in the flow). Hold at SS is 21.08 ps, from
+  ``u_scale_acc.read_sum_q[22]`` to
+  ``u_scale_acc.u_convert.coarse_value_q[27]``. The ``clk_core`` port skew
+  is 23.2 ps at SS against 50.
 - The models take an ideal edge at every input and clock pin, because the
   model writer would count a clock port's driving cell into every arc. The
-  model sessions of r18, without the ports' driving cells, read +7.0 ps of
-  setup at SS and +0.06 ps of hold at FF, where the constraint sessions read
-  +10.75 and +2.64 ps. The models describe the functional mode only and
-  carry no power, and the views hold no TT model.
+  model sessions of r21, without the ports' driving cells, read +45.75 ps
+  of setup at SS and -5.26 ps of hold at FF, where the constraint sessions
+  read +10.20 and +1.23 ps. The model session reports no path, so the end
+  point of its negative hold figure is not known. The models describe the
+  functional mode only and carry no power, and the views hold no TT model.
 - Power and IR drop are estimates, for the reasons of section 8. Idle power
-  is 13.0% of full load against 15%.
+  is 13.7% of full load against 15%.
 - The abstract obstructs M1 to M8 over the block and leaves M9 to the
   supply pins (section 2.3). The views check times an abutted pair and
   compares the GDS with the LEF, but no abutted pair of tiles has been
   checked by DRC or LVS, and the connection of the M9 pins to the top's
   grid has not been analysed, because sign-off checks the block alone.
-- The worst slew at SS is 0.2896 ns (limit 0.32 ns), over the margin of
-  0.288 ns that release 1.0 kept, on one data pin in lane 2.
+- The worst slew at SS is 0.3119 ns (limit 0.32 ns), over the margin of
+  0.288 ns that release 1.0 kept, at the enable pin of the clock gate
+  ``u_gather.g_lane[0].g_slot[1].u_gate.u_icg``.
 - Scan is checked by a shift through every chain and one capture cycle on
   chosen registers (four clock-gate groups and eight free registers). No
   ATPG pattern set has been generated and no fault coverage measured.

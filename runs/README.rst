@@ -37,6 +37,7 @@ r19f   4df772b*  detailed place     +10.6     0          -30.1     not routed   
 r19    75f33f8   clock tree         -6.7      -38        +4.9      not routed   n/a    12,267 um2, 56%
 t20    e216423*  global route       -16.1     n/a        +6.1      0            n/a    n/a
 r20    7f7a150   sign-off           +9.8      0          +2.1      0            0      12,541 um2, 57%
+r21    bfd93e3   release            +10.2     0          +1.2      0            0      12,546 um2, 57%
 =====  ========  =================  ========  =========  ========  ===========  =====  ==========================
 
 Hold before the clock tree is reported for information only, since hold is
@@ -77,8 +78,11 @@ cts`` of the RTL of 3780f12 at 75f33f8. Their record is
 ``r19_scan_capture.rst``.
 t20 is a trial of the mended RTL with the scan work's flow files copied in
 before they were committed (marked \*), through global routing; r20 is
-``make signoff`` from a clean clone of 7f7a150, the build of release 1.2.
-Their record is ``r20_release.rst``.
+``make signoff`` from a clean clone of 7f7a150, which failed the port
+skew. Their record is ``r20_release.rst``. r21 is ``make signoff`` from a
+clean clone of bfd93e3 with the late port-register groups lifted, the
+build of release 1.2, followed by the record of its figures and ``make
+release`` on its build. Its record is ``r21_release.rst``.
 
 2. Records
 ==========
@@ -118,3 +122,6 @@ The record of each run gives the tool's lines, the diagnosis and the fix.
   clock gates, the shift-mode reset constraints and the clock tree.
 - ``r20_release.rst``: the RTL repairs of release 1.2, their tests and
   first failing lines on the 1.1 RTL, mutant 93, trial t20 and run r20.
+- ``r21_release.rst``: the port-register clock balance and r21, the build
+  of release 1.2, with its record and release runs; picture
+  ``r21_routed.png``.

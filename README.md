@@ -9,16 +9,17 @@ FP32 and accumulate each row in FP32. The block also carries two pipeline
 stages of the neighbouring engines' 272-bit activation ring. It is one flat
 level, `vqe`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with ten SRAM macros.
 
-![Routed layout of r18, the release 1.1 build](runs/r18_routed.png)
+![Routed layout of r21, the release 1.2 build](runs/r21_routed.png)
 
 ## Release 1.2
 
 Release 1.2 mends the RTL where it broke the interface datasheet, in one
-new layout of the mended RTL. The RTL, testbench and constraints of this
-release are those of the newest commit on main; the figures of its layout
-come from run r20, `make signoff NUM_CORES=12` from a clean clone of
-7f7a150 into an empty build folder. Section "Status of release 1.2" below
-says what r20 reached and what stays open. Record: `runs/r20_release.rst`.
+new layout of the mended RTL. Its build is run r21, `make signoff
+NUM_CORES=12` from a clean clone of bfd93e3 into an empty build folder.
+Section "Status of release 1.2" below gives its verdict, its figures and
+what stays open. Records: `runs/r20_release.rst` (the RTL changes, their
+tests and the first layout, r20) and `runs/r21_release.rst` (the clock
+balance fix and r21).
 
 ### RTL changes after freeze
 
@@ -62,75 +63,100 @@ handshakes on each side (specification, section 2.5).
 
 ### Status of release 1.2
 
-Release 1.2 is not signed off. Run r20 (`make signoff NUM_CORES=12` from a
-clean clone of 7f7a150 into an empty build folder, 19:16 to 22:58 for the
-flow and the sign-off command, 23:37 with the own checks) reached GDS and ended `SIGNOFF FAIL vqe: 26
-passed; failed: clocks, constrained, record`:
+The first layout of the mended RTL, run r20 (`make signoff` from a clean
+clone of 7f7a150), failed the `clk_core` port skew at SS: 60.0 ps against
+50 ps, on the 64 head registers of load skid entry 0, whose clock gate hung
+one buffer deeper than the rest of its branch. The flow's port-register
+balance only delayed early groups. bfd93e3 adds a pass that lifts a late
+group's clock pin one stage up the tree (`flow/clock_balance.tcl`; r21
+record, section 1).
 
-- clocks: the `clk_core` port skew at SS is 60.0 ps against 50 ps, on the
-  load skid registers (`u_load.g_skid_data[0].head_half_q[5]` at 410.3 ps
-  against a mean of 350.3 ps; 64 of 1,265 port registers over; TT 43.6 and
-  FF 34.0 ps pass). The flow's port-register balance delays early groups
-  and pulls in no late one. It stands in `signoff/pending`; no repair was
-  tried.
-- constrained: 7f7a150 cut hold from both reset inputs in shift mode,
-  which the sign-off refuses for a port timed for setup. 863f4b8 times
-  their hold again, cut only to each synchronizer's first stage, and the
-  early run on the CI placement then passed the check (19 of 19). The
-  shift branch of the constraints is read by no flow stage, so r20's layout
-  is the one the current tree builds; `make views` of r20 wrote the
-  hand-off shift constraints from 7f7a150.
-- record: `runs/signoff.csv` held release 1.1's figures; the cell area
-  (6,842.9 um2), the timed and excepted end points and the exception count
-  moved (r20 record, section 3).
+Run r21 (`make signoff NUM_CORES=12` from a clean clone of bfd93e3 into an
+empty build folder, 00:23 to 03:49 for the flow and the sign-off command)
+passed every design check. The verdict failed only on the pending row of
+the port skew, under which nothing failed any more, and 44912ee removes
+that row:
 
-`signoff run --record` then ran on r20's build from a clone of e211dcd,
-with the constraints of 863f4b8: `SIGNOFF FAIL vqe: 27 passed; failed:
-clocks; not applicable: ... record`, with constrained 19 of 19 and hold in
-shift mode, reset inputs included, at least +2.1 ps. It wrote
-`runs/signoff.csv` (r20's figures). With the port skew row in
-`signoff/pending`, the port skew is the only miss left on this layout.
+    FAIL  clocks       16 of 17 items passed
+            fail pending/port_skew/func/SS/clk_core: nothing fails under the
+            pending row vqe:clocks:port_skew/func/SS/clk_core: remove the row
+    PASS  record       23 of 23 items passed
+    SIGNOFF FAIL vqe (not signed off): 28 passed; failed: clocks; not
+    applicable: frozen, antenna, rebuilt, levels, faults
 
-Figures of r20 from the sign-off report (SS, TT and FF with extracted
-parasitics and 5% OCV):
+`signoff run signoff/vqe.toml -D variant=base -j 8 --record` on r21's
+build from a clone of 44912ee then wrote `runs/signoff.csv` (6ffb00a) and
+ended `SIGNOFF PASS vqe: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. `make release
+NUM_CORES=10` followed on the same build from a clone of 6ffb00a (04:29
+to 05:35; no flow stage ran again) and ended `SIGNOFF PASS vqe: 30
+passed; not applicable: frozen, antenna, rebuilt, levels`, with the eight
+release faults caught (8 of 8) and the record passed (23 of 23). Release
+1.2 is signed off on r21's build.
 
-| Item | Target | r20 | Status |
+Figures of r21 from the sign-off report (SS, TT and FF with extracted
+parasitics and 5% OCV) are given in the following table.
+
+| Item | Target | r21 | Status |
 |---|---|---|---|
-| Setup, func, SS | >= 0, and not below +10.7 ps | +9.8 ps (TT +140.2, FF +212.4), ring input to a ring clock gate | met; margin missed by 0.9 ps |
-| Hold, SS / TT / FF, both modes | >= 0 | +12.5 / +9.6 / +2.1 ps | met |
-| Shift setup, SS | >= 0 | +4,075 ps (reset input to a counter) | met |
-| Port skew, clk_core, SS | <= 50 ps, and <= 40 ps as margin | 60.0 ps | missed (pending) |
-| Clock pin slew, TT | <= 60 ps, and <= 54 ps as margin | 23.9 ps | met |
-| Worst slew, SS / TT / FF | <= 0.32 ns, and <= 0.288 ns as margin | 0.2919 / 0.2398 / 0.2286 ns | limit met, SS margin missed (pending) |
+| Setup, func, SS | >= 0, and not below +10.7 ps | +10.2 ps (TT +140.1, FF +212.3), ring input to a ring clock gate | met; margin missed by 0.5 ps |
+| Hold, SS / TT / FF, both modes | >= 0 | +21.1 / +10.4 / +1.2 ps | met |
+| Shift setup, SS | >= 0 | +4,065 ps (reset input to a counter) | met |
+| Port skew, clk_core, SS / TT / FF | <= 50 ps, and <= 40 ps as margin | 23.2 / 16.9 / 13.6 ps | met |
+| Clock pin slew, TT | <= 60 ps, and <= 54 ps as margin | 22.9 ps | met |
+| Worst slew, SS / TT / FF | <= 0.32 ns, and <= 0.288 ns as margin | 0.3119 / 0.2471 / 0.2350 ns | limit met, SS margin missed (pending) |
 | Sustained throughput, random indices | >= 75% | 81.5% (bench) | met |
 | Index latency | <= 5 cycles | 5 cycles (latency check) | met |
 | Ring latency | exactly 2 cycles | 2 cycles (bench, latency check) | met |
 | Die area | locked outline | 22,515.5 um2 | met |
 | IR drop | <= 2% | 1.68% (10.6 mV) | met |
-| Power, workload | estimate | 83.77 mW | measured |
-| DRC, LVS, routing | clean | 0 markers (258 rules), LVS passed, 0 violations, 0 opens of 46,086 nets | met |
+| Power, workload | estimate | 83.77 mW (SRAM 62.56, leakage 1.83, clock 4.67) | measured |
+| DRC, LVS, routing | clean | 0 markers (258 rules), LVS passed, 0 violations, 0 opens of 46,124 signal nets | met |
 | Coverage, mutants | 90%; 85% and 70% | 99.86% / 99.28%; 100% and 95% | met |
-| Cells | about 50,000 | 39,902 synthesized; 37,696 in the size check (buffers and ties aside) | met |
+| Cells | about 50,000 | 39,902 synthesized; 44,816 placed (sign-off count); 37,696 in the size check (buffers and ties aside) | met |
 
-The delay-buffer chain at the root of the free registers (6, as in r18)
-and the SS slew margin stay open from release 1.1 (`signoff/pending`).
-The project's own checks of r20 ran after the sign-off command inside
-`make signoff`. Reset X, latency, the scan shift of all eight chains with
-the capture cycle on the routed netlist, and the hold cells (152 on scan
-links, 2,563 in all, no mixed chain; targets 1,000, 3,000 and 0) passed;
-so did the scan enable report (521.8 ps to the farthest scan-flop SE pin at
-SS) and the clock report (`clk_cfg` - `clk_core` -13.5 ps at SS, -3.0 ps at
-FF, limit 30). The hold-margin measurement read drops of up to 27 ps on
-register pins and 20 ps on scan links from the global-route estimate to
-the routed design, above the flow's margins of 13 and 6 ps; sign-off hold
-still passed after the ECO. Power ratios passed (idle 13.7%, partial
-23.9% of the workload's 21.208 mW of cell power), the SLVT share passed
-(8.44%), and the views check passed at SS, FF and in the GDS. Every own
-check of r20 passed; `make signoff` ended at 23:37 (4 h 21 min) with exit
-status 2 from the sign-off command's verdict. `make release` was not run on r20. The integration
-datasheet keeps r18's figures.
+The project's own checks ran on r21's build inside `make signoff`, after
+the sign-off command, and every one passed: reset X (78 samples), latency
+(index 5 cycles, ring 2), the scan shift of all eight chains with the
+capture cycle on the routed netlist, the scan enable report (524.3 ps to
+the farthest SE pin at SS, limit 1,000 ps), the hold cells (153 on scan
+links, 2,610 in all, no mixed chain; targets 1,000, 3,000 and 0), the
+clock report (`clk_cfg` - `clk_core` at the register file -15.7 ps at SS
+and -4.2 ps at FF, limit 30 ps), the power ratios (idle 13.7%, partial
+23.9% of the workload's 21.212 mW of cell power), the SLVT share (8.58%,
+limit 28%) and the views check (views at SS, FF and in the GDS, and the
+shifted ring pin fails). The hold-margin measurement, which has no bar,
+read drops of up to 28.3 ps on register pins and 21.9 ps on scan links
+from the global-route estimate to the routed design. `make signoff` ended
+at 04:31 (4 h 8 min) with exit status 2, from the sign-off command's
+verdict alone.
 
-![Routed layout of r20, the release 1.2 build](runs/r20_routed.png)
+Open in release 1.2:
+- Setup at SS is +10.2 ps, 0.5 ps under release 1.0's margin of +10.7
+  ps, on `ring_in_data[174]` to the enable of `u_ring.g_first[10]`'s
+  clock gate, the path class that bounded r17, r18 and r20 as well.
+- The worst slew at SS is 0.3119 ns on a gather slot clock-gate enable,
+  within the limit of 0.32 ns and above release 1.0's margin of 0.288 ns
+  (`signoff/pending`, no repair tried).
+- Six delay buffers in series at the root of the free registers, as in
+  release 1.1 (`signoff/pending`).
+- Hold at FF is +1.2 ps. The hold-margin measurement read drops of up to
+  28.3 ps on register pins and 21.9 ps on scan links from the global-route
+  estimate to the routed design (r21), above the flow's margins of 13 and
+  6 ps. The ECO on the routed database closes what the margins
+  leave, so sign-off hold passes, but the margins themselves are too small
+  for this layout.
+- Control mutant 93 (the reset of the gather's read pipeline held off)
+  survives. Only a core reset shorter than three cycles shows it, which
+  the interface datasheet (section 9.1) does not allow (r20 record,
+  section 2).
+
+`flow/eco/net_names.tcl` is kept from an earlier layout and no make
+target or CI step runs it. It renamed eight `clk_cfg` delay nets on r04's
+routed database (flow of 2fce3ab), and the flow has named them apart since
+fa92bc7.
+
+![Routed layout of r21, the release 1.2 build](runs/r21_routed.png)
 
 ## Release 1.1
 
@@ -311,7 +337,7 @@ The flow's own results stay in `build/flow/results/asap7/vqe/base`
 report in `build/signoff/base/report.json`, the release run's in
 `build/signoff/release_base`, and the views check's reports in
 `build/views_check`. `doc/integration.rst` is the integration datasheet,
-with r15's figures: outline and supply pins, pins and the ring's
+with r21's figures: outline and supply pins, pins and the ring's
 alignment, the clock window and insertion delays, resets, port budgets
 and models, scan, power and IR drop, and the known limits.
 
@@ -357,10 +383,10 @@ reference model's self-test, the function checks of the sign-off command
 and the flow through placement with its constraint checks, the early sign-off
 run and the floorplan check. `.ci/run` runs the function checks and the flow
 side by side (`make -j2`, half of the machine's threads each). Through
-`.ci/run` with an empty HOME it passed on a clean checkout of 17d88cd in
-31 min 11 s, on six of the fifteen cores (two jobs of three threads) at
-low priority beside the r20 build; on a clean checkout of 480be2e, with
-fifteen threads beside the r18 runs, it had passed in 16 min 36 s.
+`.ci/run` with an empty HOME it passed on a clean checkout of 6ffb00a in
+28 min 40 s, at low priority beside the release run of r21; on a clean
+checkout of 480be2e, with fifteen threads beside the r18 runs, it had
+passed in 16 min 36 s. The commits after 6ffb00a change documents only.
 
 Release targets: `make release` runs the sign-off command with
 `--release` on the build of `make signoff` (every check plus the eight
@@ -374,9 +400,9 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 and `make signoff`, which builds the whole flow from a clean checkout and
 runs the sign-off command and the project's own checks (scan shift, reset
 X, latency, scan enable report, hold cells, hold margins, clock report,
-power ratios, SLVT share, views check). In r18 it took 1 h 44 min on
-fourteen threads (r15: 1 h 41 min, 46 min of them in detailed routing;
-r10: 3 h 24 min on twelve threads, on the machine before a restart).
+power ratios, SLVT share, views check). In r21 it took 4 h 8 min on
+twelve threads, 1 h 42 min of them in detailed routing (r18: 1 h 44 min
+on fourteen threads with the RTL of release 1.1; r15: 1 h 41 min).
 `make eco` runs the VT-swap ECO on the routed database (setup swaps, and
 an RVT twin for the launching register of a hold miss), and
 `make images` draws the routed layout and the global-route congestion map.

@@ -34,10 +34,11 @@ The findings of the first review are given in the following table.
        entry that group 1 frees, but beat 7, which ends group 1, is queued
        behind beat 5. ``idx_tready`` stays low for good.
      - High
-     - Six entries a lane, for the current group, four early scales and the
-       lag between acceptance and issue.
+     - Nine entries a lane, for groups g-4 to g+4 around an accepted group
+       g: four early scales and the groups of up to 14 codewords waiting for
+       issue (Armavir-VQE specification, section 2.1).
      - lanes
-     - Fixed in the plan and the specification; test written
+     - Fixed in the specification; test written
    * - Load and row interlocks race in one cycle
      - No transfer is open and the pipeline is empty. A codebook or ``act1``
        load's first beat and a row's first beat for that resource arrive in
@@ -45,12 +46,14 @@ The findings of the first review are given in the following table.
        both start and the row reads a mix of old and new data. An index in a
        lane FIFO was also not counted as waiting for the codebook.
      - High
-     - One interlock in ``vqe_load`` sees both skid outputs in the same
-       cycle. The row goes first and reads the old data, and a waiting load
-       blocks only new rows on its resource. The codebook condition counts
-       the lane FIFOs and the gather.
+     - Rows and loads are ordered by the port handshakes of their first
+       beats, with counters of the other side's first beats in both units.
+       A row taken in the same cycle goes first and reads the old data, and
+       a waiting load blocks only rows on its resource taken after it. The
+       codebook condition counts the lane FIFOs and the gather (Armavir-VQE
+       specification, section 2.5).
      - conflicts, loads
-     - Fixed in the plan and the specification; test written
+     - Fixed in the specification; test written
    * - Acceptance checks on the path from ``tdata`` to ``tready``
      - With 450 ps of input delay, 450 ps of output delay and 30 ps of
        uncertainty, a ``tready`` that depends on ``act_sel`` or on the tagged
@@ -154,10 +157,12 @@ The cases of the second review are given in the following table.
        back the start of every row, so B stays in the skid and neither side
        moves.
      - High
-     - The codebook start condition counts open rows, the lane FIFOs and the
-       gather, and ignores the index skid buffer.
+     - The codebook start condition counts the open row, the lane FIFOs and
+       the gather, and a first beat in the index skid buffer only if it was
+       taken before the load or in the same cycle (Armavir-VQE
+       specification, section 2.5).
      - conflicts
-     - Fixed in the plan and the specification; test written
+     - Fixed in the specification; test written
    * - Codebook load starts inside a row when the index stream pauses
      - The first eight beats of a row are taken and the source pauses. The
        lane FIFOs and the gather drain and the skid is empty, so a waiting

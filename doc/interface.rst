@@ -294,10 +294,13 @@ open. Counted at the ports, a row keeps BUSY set from the cycle in which its
 first beat is taken until the cycle in which its last result is taken, and a
 transfer from the cycle in which its first beat is taken until its last beat
 has been written to memory, two cycles after that beat is taken when the
-transfer does not wait. A read of STATUS returns BUSY as it stood in the
-``clk_core`` cycle before the read was taken. A load-open bit rises when a
-transfer starts, after any wait of section 5.3, and falls after its last beat
-has been written.
+transfer does not wait, or one cycle after it when that beat is discarded
+(section 5.1). A read of STATUS returns BUSY and the load-open bits as they
+stood in the ``clk_core`` cycle before the read was taken. A load-open bit is
+set from the cycle after a transfer starts, after any wait of section 5.3,
+through the cycle in which its last beat goes to the memory write or is
+discarded. It falls one cycle before the transfer's BUSY does, or with it when
+the last beat is discarded, and a one-beat transfer does not set it.
 
 A codeword position is issued when every lane of the row's mask moves one
 codeword into its multipliers, so ISSUE_COUNT divided by the elapsed

@@ -142,8 +142,9 @@ a row taken in the same cycle as a load goes first. Each side counts the
 other side's first beats at its port handshake, in 2-bit counters that wrap:
 
 - The load unit counts transfers taken, per resource, and transfers finished
-  (last beat written). Every index skid entry stores the taken counts of its
-  handshake cycle, before that cycle's load.
+  (last beat out of the skid buffer, written or discarded). Every index skid
+  entry stores the taken counts of its handshake cycle, before that cycle's
+  load.
 - The index unit counts rows taken, per buffer, and rows that have left the
   skid buffer. Every load skid entry stores the rows-taken counts of its
   handshake cycle, including that cycle's row.
@@ -738,9 +739,10 @@ points below, and this specification follows the datasheet.
   would drop ring data whenever the neighbors do not use it as a valid bit.
 - The codebook load starts when no row is open and no index of an earlier row
   waits for the codebook. A first beat in the index skid buffer counts only
-  if it was taken before the load. Counting every first beat there deadlocks
-  a waiting load with the next row's first beat, and counting only queued
-  indices lets a load start inside a row whose source has paused.
+  if it was taken before the load or in the same cycle. Counting every first
+  beat there deadlocks a waiting load with the next row's first beat, and
+  counting only queued indices lets a load start inside a row whose source
+  has paused.
 - An activation load waits only for rows of its buffer that have slices left
   to read, rather than for every queued or running row of that buffer. Slices
   already read are held in registers, and the SRAM may be rewritten under
